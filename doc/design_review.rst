@@ -1,0 +1,118 @@
+============================
+Maunder-GEMV design review
+============================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements before design work, in one
+round of three independent readings: ordinary operation; limits, errors and
+mode changes; and budgets. A second reading of the plan added three cases
+(R1 to R3). Each finding gives the failing case, its severity, the fix now in
+the specification or the reason for none, and the test or run that covers it.
+Bench runs are named by their plusargs.
+
+2. First round
+==============
+
+The findings of the first round are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR1
+     - Eight lanes over the cell estimate would make the sizing rule pick seven lanes, which take two cycles a beat (32 nonzeros a cycle).
+     - serious
+     - The throughput goal holds for eight lanes. A lane count below eight returns to the plan before the RTL changes.
+     - First synthesis count in runs/, and ``FIGURE nonzeros_per_cycle`` of ``+test=workload``
+   * - DR2
+     - A pause in the weight stream between GEMVs froze the previous GEMV's last results behind the next GEMV's first pop, a deadlock if the fabric waits for them.
+     - serious
+     - A GEMV's reads start only when its flagged first beat is at the head of the skid buffer.
+     - ``+test=pause``
+   * - DR3
+     - ``res_tready`` held low while the vector unit sends the next vector and configuration stalls the block and keeps ``act_tready`` low.
+     - serious
+     - Interface rule: ``act_tready`` may wait on ``res_tready``, and ``res_tready`` never waits on the activation port.
+     - ``+test=res_hold``
+   * - DR4
+     - A reset in mid-GEMV that the fabric does not see shifts every later GEMV by the beats still in flight.
+     - serious
+     - ``wgt_tuser`` marks a GEMV's first beat, and after a reset the block discards beats until a flagged one.
+     - ``+test=reset_mid``, ``+test=tuser``
+   * - DR5
+     - A row count of 0 or a K code above 64 hung the activation port or read past word 511.
+     - moderate
+     - A 6-bit K code and a 12-bit row code, 0 meaning the largest value. Every code is legal.
+     - ``+test=extremes``
+   * - DR6
+     - ``wgt_tready`` is still 1 while the reset reaches the skid buffer, so a beat is accepted and lost.
+     - moderate
+     - The handshake outputs are 0 while any reset register is asserted, and the minimum reset length is three cycles.
+     - ``+test=reset_min``
+   * - DR7
+     - The kit's SRAM model ORs a write into the old word, so a reload reads the OR of two vectors.
+     - moderate
+     - The project's own macro model writes plainly and is the macro's model in every simulation.
+     - ``+test=swap`` in both simulators
+   * - DR8
+     - Static IR drop above 3% at about 3 W/mm2 with one feed point a bump, while feeding every M9 strap shows nothing.
+     - serious
+     - M7 straps and an M8/M9 mesh. Feed points are modelled as a 16 um pad at each bump on a 50 um pitch per rail.
+     - Sign-off ``ir`` with the bump sources
+   * - DR9
+     - A throughput window with a stall in it reads 51 nonzeros a cycle.
+     - serious
+     - The workload run is one bubble-free GEMV, counted from the first weight beat to the last result. The stalled window is a separate run.
+     - ``+test=workload``, ``+test=stalled``
+   * - DR10
+     - The cell limit of 100,000 allows three times the planned size.
+     - serious
+     - No change. The limit is a ceiling, and the planned size is held by the sizing rule and the counts at each synthesis.
+     - Cell counts in runs/
+   * - DR11
+     - A 45 ps clock-to-output and a 10% SRAM derate overstate the stage budget at SS.
+     - moderate
+     - 760 ps of logic a stage. SRAM delays are derated by the kit's flip-flop ratios (1.42 late at SS, 0.74 early at FF).
+     - Placed timing at SS, sign-off ``slack``
+   * - DR12
+     - A 125 by 163 um die leaves too little area for 50,000 cells at 54%.
+     - moderate
+     - The outline is recomputed from the first synthesis, with columns and pin channels reserved.
+     - The floorplan check's utilization
+
+3. Second reading
+=================
+
+The cases of the second reading are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - After a reset the block resumes at the fabric's next flagged GEMV, which the vector unit cannot tell from the one it reloads, so rows are multiplied by the wrong vector with no error.
+     - serious
+     - After a reset every weight beat, flagged or not, is discarded until the first configuration is accepted. The system finishes or cancels old weight requests before that configuration.
+     - ``+test=reset_mid``
+   * - R2
+     - Readies reset from the first reset register alone rise while the logic behind them is still in reset, so the first activation word or flagged weight beat is lost.
+     - serious
+     - The handshake outputs are held at 0 while any of the three reset registers is asserted, so they rise one cycle after the logic is released.
+     - ``+test=reset_min``
+   * - R3
+     - An HBM bubble between GEMVs leaves every datapath clock running, and the only power window measured was a stall inside a GEMV.
+     - serious
+     - A bank's clock gate opens only when the stall is off and the data entering it is valid. A second window measures the bubble against the same 18% limit.
+     - ``+test=bubble`` and the stalled-power script

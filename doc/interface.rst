@@ -1,0 +1,266 @@
+=====================================
+Maunder-GEMV interface specification
+=====================================
+
+1. Overview
+===========
+
+Maunder-GEMV multiplies a 2:4-sparse INT4 weight matrix by an INT8 activation
+vector and returns exact INT32 row sums. Weights stream in on the west edge,
+activations and configuration words on the east edge, and row sums leave on
+the east edge. All ports are synchronous to ``clk``. Every transfer is an
+AXI4-Stream handshake: a beat moves on a rising edge of ``clk`` at which both
+``*_tvalid`` and ``*_tready`` are 1. A source holds its beat stable while
+``*_tvalid`` is 1 and ``*_tready`` is 0.
+
+This document gives everything that is visible at the ports. A testbench can
+be written from it alone. The internal pipeline is described in the design
+specification.
+
+2. Ports
+========
+
+The ports of the block are listed in the following table. ``rst_n`` is the
+only reset. The scan ports are used only in scan shift (section 9).
+
+=============== ===== ===== ===== ==================================================
+Port            Width Dir   Edge  Description
+=============== ===== ===== ===== ==================================================
+``clk``         1     in    east  core clock, 941 ps
+``rst_n``       1     in    east  synchronous reset, active low
+``wgt_tdata``   512   in    west  eight 64-bit weight segments
+``wgt_tuser``   1     in    west  1 on the first beat of a GEMV
+``wgt_tvalid``  1     in    west  weight beat valid
+``wgt_tready``  1     out   west  weight beat accepted
+``act_tdata``   128   in    east  sixteen INT8 activations, or a configuration word
+``act_tuser``   1     in    east  1 marks a configuration beat
+``act_tlast``   1     in    east  last data beat of a vector
+``act_tvalid``  1     in    east  activation beat valid
+``act_tready``  1     out   east  activation beat accepted
+``res_tdata``   64    out   east  two INT32 row sums
+``res_tlast``   1     out   east  beat that holds the last row of a GEMV
+``res_tvalid``  1     out   east  result beat valid
+``res_tready``  1     in    east  result beat accepted
+``scan_en``     1     in    east  scan shift enable and clock gate test enable
+``scan_in``     8     in    east  scan chain inputs
+``scan_out``    8     out   east  scan chain outputs
+=============== ===== ===== ===== ==================================================
+
+``wgt_tready``, ``act_tready``, ``res_tvalid``, ``res_tlast``, ``res_tdata``
+and ``scan_out`` come straight from registers. In functional mode ``scan_en``
+must be 0 and ``scan_in`` is ignored.
+
+3. Data formats
+===============
+
+3.1 Weight beat
+---------------
+
+A weight beat holds eight 64-bit segments. Segment ``s`` (0 to 7) lies in
+``wgt_tdata[64s+63:64s]`` and belongs to row ``8b+s`` of the current row
+block ``b``. A segment covers one 16-position slice of K. Its fields are
+given in the following table, where ``j`` is the nonzero number (0 to 7).
+
+=============== ============= ================================================
+Bits            Field         Meaning
+=============== ============= ================================================
+4j+3 .. 4j      ``w[j]``      nonzero j, signed INT4 (-8 to 7)
+33+2j .. 32+2j  ``pos[j]``    position of nonzero j within its group of four
+47 .. 32        (positions)   ``pos[7]`` to ``pos[0]``
+55 .. 48        ``scale``     unsigned group scale (0 to 255)
+63 .. 56        reserved      ignored
+=============== ============= ================================================
+
+Nonzero ``j`` belongs to group ``j/2``
+(integer division) and multiplies activation ``16t + 4(j/2) + pos[j]`` of
+slice ``t``. The two positions of one group may be equal. The block computes
+exactly what the fields say. The scale belongs to the 128-weight group of the
+segment, so the eight segments of one row that make up a group carry the same
+scale in a well-formed stream. The block applies each segment's own scale and
+does not check this.
+
+3.2 Activation data word
+------------------------
+
+A data beat (``act_tuser`` = 0) holds word ``t`` of the vector, positions
+``16t`` to ``16t+15``. Position ``16t+i`` is the signed INT8 in
+``act_tdata[8i+7:8i]``.
+
+3.3 Configuration word
+----------------------
+
+A configuration beat (``act_tuser`` = 1) starts a GEMV. Its fields are given
+in the following table. Every code is legal. ``act_tlast`` is ignored on a
+configuration beat.
+
+=========== ============ =======================================================
+Bits        Field        Meaning
+=========== ============ =======================================================
+5 .. 0      ``k_code``   K = 128 x ``k_code``; 0 means 64, so K is 128 to 8,192
+15 .. 6     reserved     ignored
+27 .. 16    ``row_code`` rows = 8 x ``row_code``; 0 means 4,096, so 8 to 32,768
+31 .. 28    reserved     ignored
+32          ``swap``     1: the loaded half becomes the read half
+127 .. 33   reserved     ignored
+=========== ============ =======================================================
+
+A GEMV has ``W`` = K/16 words per row (8 to 512) and ``B`` = rows/8 row
+blocks (1 to 4,096). It takes exactly ``W x B`` weight beats.
+
+3.4 Result beat
+---------------
+
+The row sums of row block ``b`` leave as four beats. Beat ``i`` (0 to 3)
+holds row ``8b+2i`` in ``res_tdata[31:0]`` and row ``8b+2i+1`` in
+``res_tdata[63:32]``, each a two's complement INT32. Row blocks leave in
+order. ``res_tlast`` is 1 on beat 3 of the last row block of a GEMV and 0 on
+every other beat.
+
+4. Function
+===========
+
+The row sum of row ``r = 8b+s`` is
+
+    sum over t = 0 .. W-1 of  scale(t) x ( sum over j = 0 .. 7 of  w[j](t) x a[16t + 4(j/2) + pos[j](t)] )
+
+where the fields are those of segment ``s`` of beat ``t`` of row block ``b``
+and ``a`` is the vector in the read half. The arithmetic is exact. A product
+lies in -1,016 to 1,024, a segment sum in -8,128 to 8,192, a scaled segment
+sum in -2,072,640 to 2,088,960, and a row sum at K = 8,192 in
+-1,061,191,680 to 1,069,547,520, so INT32 never overflows.
+
+Weight beats arrive row block by row block. Within row block ``b``, beat
+``t`` (0 to W-1) carries slice ``t``. The first beat of the GEMV (row block 0,
+slice 0) has ``wgt_tuser`` = 1.
+
+5. Activation buffer
+====================
+
+The block holds two vector halves of 512 words each, half 0 and half 1. At any
+time one is the load half and the other the read half. After reset, half 0 is
+the load half and half 1 the read half.
+
+5.1 Loading
+-----------
+
+Data beats write the load half. A load pointer starts at word 0. Each accepted
+data beat writes the word at the pointer and advances it. A data beat with
+``act_tlast`` = 1 ends the vector, and the pointer returns to 0. The outcomes
+of uncommon loading sequences are given in the following table.
+
+======================================================= ==========================================================
+Case                                                    Outcome
+======================================================= ==========================================================
+more than 512 data beats before ``act_tlast``           beats past word 511 are accepted and discarded
+data beats after ``act_tlast`` and before a swap        they start a new vector at word 0 of the same load half,
+                                                        and overwrite the previous one word by word
+a vector shorter than K                                 the GEMV reads the half's older contents past the
+                                                        vector's end; a word never written since power-up reads
+                                                        as an unknown value and makes every row sum unknown
+======================================================= ==========================================================
+
+5.2 Configuration and swap
+--------------------------
+
+A configuration beat is accepted only when the previous GEMV has issued its
+last read, so GEMVs run back to back and beats behind a configuration wait
+behind it. When it is accepted, the new ``k_code`` and ``row_code`` take
+effect for the GEMV that it starts, and:
+
+* with ``swap`` = 1, the load half becomes the read half, the old read half
+  becomes the load half, and the load pointer returns to 0. Loading of the new
+  load half waits until the previous GEMV has read it for the last time.
+* with ``swap`` = 0, the halves and the load pointer are unchanged and the GEMV
+  reads the same vector again. A vector being loaded is not affected.
+
+A swap with no new vector since the last swap still exchanges the halves, so
+the GEMV reads whatever the other half holds. ``act_tready`` may drop while a
+configuration or a data beat waits. Beats are never reordered.
+
+6. Weight stream
+================
+
+The weight port accepts beats into a buffer. ``wgt_tuser`` is examined only
+on the beat that the block expects to be the first of a GEMV. The port's
+behaviour in each state is given in the following table.
+
+=============================================== ==================================================================
+State                                           Weight beats
+=============================================== ==================================================================
+after reset, before any configuration           accepted and discarded, ``wgt_tuser`` = 1 included
+configuration accepted, first beat expected     a beat with ``wgt_tuser`` = 0 is accepted and discarded; the
+                                                first beat with ``wgt_tuser`` = 1 starts the GEMV
+inside a GEMV, after its first beat             each beat is the next beat of the GEMV, whatever its
+                                                ``wgt_tuser``; the GEMV ends after ``W x B`` beats
+GEMV ended, next configuration not accepted     beats are held in order until it is, then treated as above
+=============================================== ==================================================================
+
+A stream whose GEMV is shorter than the configured count therefore lends its
+next GEMV's beats to the current one, and the block then discards beats until
+the next flagged beat. Results of such a GEMV are not specified, but every
+later GEMV whose first beat is flagged is computed correctly.
+
+7. Results and ordering rules
+=============================
+
+Row sums leave in row order, four beats a row block, and GEMVs leave in the
+order of their configurations. A GEMV's results never wait for a later GEMV's
+weights: its reads start only when its flagged first beat is in the block, and
+a pause in the weight stream between GEMVs leaves the previous GEMV's results
+free to drain.
+
+Two rules bind the block's neighbours, because the ports depend on each
+other:
+
+1. ``act_tready`` may wait on ``res_tready``. The vector unit must never make
+   ``res_tready`` wait on a transfer of the activation port.
+2. Once the first beat of a GEMV is sent, its remaining beats must follow
+   without waiting on this block's results.
+
+The block itself never makes ``wgt_tready`` wait on ``act_tvalid`` within a
+GEMV, nor ``res_tvalid`` on any input other than the GEMV's own weights.
+
+8. Reset
+========
+
+``rst_n`` is synchronous and active low. It must be held low for at least 3
+consecutive cycles. A reset clears every GEMV in progress, every buffered
+weight, activation and configuration beat, and every result beat not yet
+transferred. Its effects at the ports are given in the following table, where
+edge 0 is the first rising edge at which ``rst_n`` is sampled low and edge R
+the first at which it is sampled high again.
+
+================================ ==============================================================
+Signal                           Behaviour
+================================ ==============================================================
+``wgt_tready``, ``act_tready``   0 from edge 1 until edge R+3; 1 again from edge R+3 if space
+``res_tvalid``                   0 from edge 1 until at least edge R+3
+``res_tlast``                    0 whenever ``res_tvalid`` is 0
+beats accepted at edge 1         discarded (the logic behind the port has not yet been reset)
+first possible transfer          at edge R+4 on ``wgt_*`` and ``act_*``
+after the reset                  half 0 loads, half 1 is read, load pointer 0, no configuration;
+                                 weight beats are discarded until the first configuration is
+                                 accepted
+================================ ==============================================================
+
+The system must finish or cancel weight requests issued before the reset
+before it sends the first configuration after it, and start new ones only
+after that. The contents of both halves survive a reset.
+
+9. Scan
+=======
+
+Every flip-flop is on one of eight scan chains, from ``scan_in[c]`` to
+``scan_out[c]``. With ``scan_en`` = 1 every clock gate is open and each chain
+shifts one bit a cycle. The chains invert at some stages, and their lengths and
+orders follow placement. The SRAMs are not on the chains. In functional mode
+``scan_out`` is 0 before the chains are stitched and otherwise undefined.
+
+10. Performance
+===============
+
+With both streams free of bubbles, every row block of ``W`` beats takes
+``W`` cycles, so eight lanes take 64 nonzeros a cycle. A GEMV adds a fixed
+latency of about 20 cycles from its first weight beat to its last result beat,
+and back-to-back GEMVs lose about 5 cycles each between them. A GEMV of 512
+or more beats therefore sustains at least 60 nonzeros a cycle.
