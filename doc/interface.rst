@@ -245,7 +245,16 @@ after the reset                  half 0 loads, half 1 is read, load pointer 0, n
 
 The system must finish or cancel weight requests issued before the reset
 before it sends the first configuration after it, and start new ones only
-after that. The contents of both halves survive a reset.
+after that. A weight beat transferred before that configuration is accepted
+is discarded. The configuration is accepted within two cycles of its
+transfer when no earlier activation beat waits, so the first weight beat
+after a reset must be transferred at least three cycles after the first
+configuration beat.
+
+The contents of both halves survive a reset, except for data beats that
+were accepted before the reset but not yet written. Those words may or may
+not be written, so a vector whose load a reset interrupted must be loaded
+again.
 
 9. Scan
 =======
