@@ -195,6 +195,11 @@ inside a GEMV, after its first beat             each beat is the next beat of th
 GEMV ended, next configuration not accepted     beats are held in order until it is, then treated as above
 =============================================== ==================================================================
 
+At the start of each GEMV the read path fills for four cycles while the
+flagged first beat waits at the head of the buffer, so ``wgt_tready`` drops
+for up to four cycles there. Within a GEMV a continuously valid stream passes
+at one beat a cycle.
+
 A stream whose GEMV is shorter than the configured count therefore lends its
 next GEMV's beats to the current one, and the block then discards beats until
 the next flagged beat. Results of such a GEMV are not specified, but every
@@ -237,6 +242,8 @@ Signal                           Behaviour
 ``res_tvalid``                   0 from edge 1 until at least edge R+3
 ``res_tlast``                    0 whenever ``res_tvalid`` is 0
 beats accepted at edge 1         discarded (the logic behind the port has not yet been reset)
+result beat transferred at       a real transfer, in order; later result beats of the
+edge 1                           interrupted GEMV are dropped
 first possible transfer          at edge R+4 on ``wgt_*`` and ``act_*``
 after the reset                  half 0 loads, half 1 is read, load pointer 0, no configuration;
                                  weight beats are discarded until the first configuration is
