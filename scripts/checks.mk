@@ -1,0 +1,198 @@
+# ------------------------------------------------------------------------------
+# checks.mk    Scan, reset, threshold and stalled-power checks
+# ------------------------------------------------------------------------------
+
+include tools/sim.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SRAM_MODEL   := tb/fakeram_256x64.sv
+FINAL_DEF    := $(RESULTS_DIR)/6_final.def
+FINAL_SPEF   := $(RESULTS_DIR)/6_final.spef
+
+# $(1) log file, $(2) name of a FIGURE line of the bench
+figure = awk '$$1 == "FIGURE" && $$2 == "$(2)" { print $$3; exit }' $(1)
+
+checks: scan-shift four-state vt-share stall-power
+checks-cases: scan-shift-case four-state-case vt-share-case stall-power-case
+
+.PHONY: checks checks-cases
+
+# ---- Cell models --------------------------------------------------------------
+
+# The kit models its RVT cells only. LVT and SLVT cells have the same
+# functions, so they take copies under their own names.
+CELL_DIR    := build/checks_cells
+CELL_MODELS := $(CELL_DIR)/asap7_cells.v
+KIT_MODELS  := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+
+$(CELL_MODELS): $(KIT_MODELS)
+	@test -n "$(KIT_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(@D)
+	for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_MODELS); done > $@
+
+# ---- Scan shift ---------------------------------------------------------------
+
+SCAN_DIR     := build/checks_scan
+SCAN_NETLIST := $(SCAN_DIR)/$(DESIGN).v
+
+$(SCAN_NETLIST) $(SCAN_DIR)/chains.f &: $(FINAL_DEF) scripts/scan_shift.tcl flow/settings.tcl
+	@mkdir -p $(SCAN_DIR)
+	LAYOUT_DEF=$< NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_DIR)/chains.f \
+	    $(call run_openroad,scripts/scan_shift.tcl,$(SCAN_DIR)/trace.log) || { tail -12 $(SCAN_DIR)/trace.log; exit 1; }
+	@grep '^chain' $(SCAN_DIR)/trace.log
+
+# Every chain at once, from unknown flip-flops and unknown functional inputs
+scan-shift: $(SCAN_NETLIST) $(SCAN_DIR)/chains.f $(CELL_MODELS) scripts/scan_shift.sv
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(SCAN_NETLIST) scripts/scan_shift.sv "-f $(SCAN_DIR)/chains.f" > $(SCAN_DIR)/files.f
+	$(call run_simulation,$(SCAN_DIR)/files.f,scan_shift_tb,,$(SCAN_DIR)/shift.log) \
+	    && tail -1 $(SCAN_DIR)/shift.log | grep -qx 'SCAN DONE' \
+	    || { grep -E '^(SCAN|ERROR)' $(SCAN_DIR)/shift.log | head -20; echo "scan shift FAIL"; exit 1; }
+	@grep '^SCAN chain .* length' $(SCAN_DIR)/shift.log
+	@echo "scan shift PASS"
+
+# One flip-flop is taken out of its chain. The trace must find the fork, and
+# the shift must fail against the chains of the good layout.
+SCAN_BROKEN := $(SCAN_DIR)/broken
+
+scan-shift-case: $(FINAL_DEF) $(SCAN_DIR)/chains.f $(CELL_MODELS)
+	@mkdir -p $(SCAN_BROKEN)
+	LAYOUT_DEF=$< BROKEN_DEF=$(SCAN_BROKEN)/6_final.def \
+	    $(call run_openroad,tests/cases/scan_shift_broken.tcl,$(SCAN_BROKEN)/case.log) || { tail -12 $(SCAN_BROKEN)/case.log; exit 1; }
+	@grep 'bypasses' $(SCAN_BROKEN)/case.log
+	LAYOUT_DEF=$(SCAN_BROKEN)/6_final.def NETLIST=$(SCAN_BROKEN)/$(DESIGN).v CHAINS=$(SCAN_BROKEN)/chains.f \
+	    $(call run_openroad,scripts/scan_shift.tcl,$(SCAN_BROKEN)/trace.log) \
+	    && { echo "the chain trace passed a broken chain"; exit 1; } || true
+	@grep -q '^scan chain fault' $(SCAN_BROKEN)/trace.log || { tail -12 $(SCAN_BROKEN)/trace.log; exit 1; }
+	@grep '^scan chain fault' $(SCAN_BROKEN)/trace.log
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(SCAN_BROKEN)/$(DESIGN).v scripts/scan_shift.sv "-f $(SCAN_DIR)/chains.f" > $(SCAN_BROKEN)/files.f
+	$(call run_simulation,$(SCAN_BROKEN)/files.f,scan_shift_tb,,$(SCAN_BROKEN)/shift.log) \
+	    && { echo "the scan shift passed a broken chain"; exit 1; } || true
+	@grep -q 'does not shift as traced' $(SCAN_BROKEN)/shift.log || { tail -12 $(SCAN_BROKEN)/shift.log; exit 1; }
+	@grep '^SCAN chain .* length' $(SCAN_BROKEN)/shift.log
+	@echo "scan shift failed on the broken chain, as it must"
+
+.PHONY: scan-shift scan-shift-case
+
+# ---- Four-state reset ---------------------------------------------------------
+
+FOUR_STATE_DIR := build/checks_four_state
+
+# $(1) variant, $(2) design files, $(3) plusargs
+define four_state_run
+@mkdir -p $(FOUR_STATE_DIR)/$(1)
+printf '%s\n' $(2) scripts/four_state.sv > $(FOUR_STATE_DIR)/$(1)/files.f
+$(call run_simulation,$(FOUR_STATE_DIR)/$(1)/files.f,four_state_tb,$(3),$(FOUR_STATE_DIR)/$(1)/sim.log) \
+	    && tail -1 $(FOUR_STATE_DIR)/$(1)/sim.log | grep -qx 'FOUR_STATE DONE' \
+	    || { grep -E '^(FOUR_STATE|ERROR)' $(FOUR_STATE_DIR)/$(1)/sim.log | head -12; echo "four-state $(1) FAIL"; exit 1; }
+@echo "four-state $(1) PASS"
+endef
+
+four-state: four-state-rtl four-state-synth four-state-final
+
+four-state-rtl: $(RTL_FILES) $(SRAM_MODEL) scripts/kit_icg_model.sv scripts/four_state.sv
+	$(call four_state_run,rtl,scripts/kit_icg_model.sv $(SRAM_MODEL) $(RTL_FILES))
+
+four-state-synth: $(RESULTS_DIR)/1_synth.v $(CELL_MODELS) $(SRAM_MODEL) scripts/four_state.sv
+	$(call four_state_run,synth,$(CELL_MODELS) $(SRAM_MODEL) $<)
+
+# Once the chains are stitched, scan_out is undefined in functional mode.
+four-state-final: $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODEL) scripts/four_state.sv
+	$(call four_state_run,final,$(CELL_MODELS) $(SRAM_MODEL) $<,+stitched)
+
+# The RTL with one reset taken out must fail.
+LOST_RESET := $(FOUR_STATE_DIR)/lost_reset
+
+four-state-case: $(RTL_FILES) $(SRAM_MODEL) scripts/kit_icg_model.sv scripts/four_state.sv \
+        tests/cases/four_state_lost_reset.patch
+	rm -rf $(LOST_RESET) && mkdir -p $(LOST_RESET)/rtl
+	cp $(RTL_FILES) $(LOST_RESET)/rtl/
+	patch -s -d $(LOST_RESET) -p1 < tests/cases/four_state_lost_reset.patch
+	printf '%s\n' scripts/kit_icg_model.sv $(SRAM_MODEL) $(addprefix $(LOST_RESET)/,$(RTL_FILES)) scripts/four_state.sv > $(LOST_RESET)/files.f
+	$(call run_simulation,$(LOST_RESET)/files.f,four_state_tb,,$(LOST_RESET)/sim.log) \
+	    && { echo "the four-state check passed a lost reset"; exit 1; } || true
+	@grep -q 'control output is unknown after reset' $(LOST_RESET)/sim.log || { tail -12 $(LOST_RESET)/sim.log; exit 1; }
+	@grep '^FOUR_STATE' $(LOST_RESET)/sim.log | head -3
+	@echo "four-state failed on the lost reset, as it must"
+
+.PHONY: four-state four-state-rtl four-state-synth four-state-final four-state-case
+
+# ---- Threshold voltage share --------------------------------------------------
+
+VT_DIR := build/checks_vt
+
+vt-share: $(FINAL_DEF) scripts/vt_share.tcl
+	@mkdir -p $(VT_DIR)
+	LAYOUT_DEF=$< $(call run_openroad,scripts/vt_share.tcl,$(VT_DIR)/vt_share.log) \
+	    || { tail -8 $(VT_DIR)/vt_share.log; exit 1; }
+	@grep -E '^(SLVT|LVT|RVT|all|slvt_share_pct|PASS)' $(VT_DIR)/vt_share.log
+
+vt-share-case: $(FINAL_DEF) scripts/vt_share.tcl tests/cases/vt_share_slvt.tcl
+	@mkdir -p $(VT_DIR)
+	tclsh tests/cases/vt_share_slvt.tcl $< $(VT_DIR)/slvt.def
+	LAYOUT_DEF=$(VT_DIR)/slvt.def $(call run_openroad,scripts/vt_share.tcl,$(VT_DIR)/slvt.log) \
+	    && { echo "the threshold check passed a layout of mostly SLVT"; exit 1; } || true
+	@grep '^FAIL SLVT share' $(VT_DIR)/slvt.log || { tail -8 $(VT_DIR)/slvt.log; exit 1; }
+	@echo "threshold check failed on the SLVT layout, as it must"
+
+.PHONY: vt-share vt-share-case
+
+# ---- Stalled power ------------------------------------------------------------
+
+# The bench's full-load, stalled and bubble windows, each run on the final
+# netlist, dumped over its window alone and read at the typical corner.
+POWER_DIR  := build/checks_power
+POWER_RUNS := workload stalled bubble
+
+window_workload := full_start_ns full_end_ns
+window_stalled  := stall_start_ns stall_end_ns
+window_bubble   := bubble_start_ns bubble_end_ns
+
+$(POWER_DIR)/netlist.f: $(SCAN_NETLIST) $(CELL_MODELS) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	printf '%s\n' $(CELL_MODELS) $(SCAN_NETLIST) $(BENCH_FILES) > $@
+
+$(POWER_DIR)/%.log: $(POWER_DIR)/netlist.f
+	$(call run_simulation,$<,maunder_gemv_tb,+test=$*,$@.run) && tail -1 $@.run | grep -qx 'BENCH PASS' \
+	    || { tail -12 $@.run; echo "gate-level run $* FAIL"; exit 1; }
+	mv $@.run $@
+
+window_tops := maunder_gemv_tb stall_power_window
+window_args  = +test=$* +window_from_ns=$$from +window_to_ns=$$to +window_vcd=$@
+
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/%.log $(POWER_DIR)/netlist.f scripts/stall_power.sv
+	printf '%s\n' "-f $(POWER_DIR)/netlist.f" scripts/stall_power.sv > $(POWER_DIR)/$*_window.f
+	from=$$($(call figure,$<,$(word 1,$(window_$*)))); to=$$($(call figure,$<,$(word 2,$(window_$*)))); \
+	test -n "$$from" -a -n "$$to" || { echo "no window $(window_$*) in $<"; exit 1; }; \
+	$(call run_simulation,$(POWER_DIR)/$*_window.f,$(window_tops),$(window_args),$(POWER_DIR)/$*_window.log) \
+	    && grep '^WINDOW' $(POWER_DIR)/$*_window.log || { tail -12 $(POWER_DIR)/$*_window.log; exit 1; }
+
+$(POWER_DIR)/%.power: $(POWER_DIR)/%.vcd $(FINAL_DEF) $(FINAL_SPEF) scripts/stall_power.tcl
+	LAYOUT_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) VCD=$< POWER=$@ \
+	    $(call run_openroad,scripts/stall_power.tcl,$(POWER_DIR)/$*_power.log) || { tail -8 $(POWER_DIR)/$*_power.log; exit 1; }
+
+stall-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power) scripts/stall_power.py
+	python3 scripts/stall_power.py $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power)
+
+# Two bad inputs must fail: the full-load activity taken for the stalled
+# window, and a netlist with one clock gate always open. That gate breaks the
+# hold of its registers, so the stalled run fails and gives no activity.
+GATE_OPEN := $(POWER_DIR)/gate_open
+
+stall-power-case: $(POWER_DIR)/workload.power $(POWER_DIR)/bubble.power $(POWER_DIR)/netlist.f \
+        scripts/stall_power.py tests/cases/stall_power_gate_open.tcl
+	python3 scripts/stall_power.py $(POWER_DIR)/workload.power $(POWER_DIR)/workload.power $(POWER_DIR)/bubble.power \
+	    > $(POWER_DIR)/case.log && { cat $(POWER_DIR)/case.log; echo "the power check passed a full-load stall"; exit 1; } \
+	    || true
+	@grep '^FAIL stall power' $(POWER_DIR)/case.log || { cat $(POWER_DIR)/case.log; exit 1; }
+	@mkdir -p $(GATE_OPEN)
+	tclsh tests/cases/stall_power_gate_open.tcl $(SCAN_NETLIST) $(GATE_OPEN)/$(DESIGN).v
+	sed 's|^$(SCAN_NETLIST)$$|$(GATE_OPEN)/$(DESIGN).v|' $(POWER_DIR)/netlist.f > $(GATE_OPEN)/netlist.f
+	$(call run_simulation,$(GATE_OPEN)/netlist.f,maunder_gemv_tb,+test=stalled,$(GATE_OPEN)/stalled.log) || true
+	@tail -1 $(GATE_OPEN)/stalled.log | grep -qx 'BENCH FAIL' \
+	    || { tail -5 $(GATE_OPEN)/stalled.log; echo "the stalled run did not fail with a gate open"; exit 1; }
+	@grep -E '^SUMMARY errors|^BENCH' $(GATE_OPEN)/stalled.log
+	@echo "stalled-power check failed on both bad inputs, as it must"
+
+.PHONY: stall-power stall-power-case
+.PRECIOUS: $(POWER_DIR)/%.log $(POWER_DIR)/%.vcd $(POWER_DIR)/%.power
