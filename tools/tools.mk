@@ -38,8 +38,7 @@ run_reference = gatesyn ref --top $(DESIGN) $(foreach lib,$(4),--lib $(lib)) --r
 
 # $(1) folder of the job, $(2) Liberty files. The checker refuses paths
 # through links and inputs beside its job, so it runs in the real folder with
-# the inputs in in/. The RTL leaves some values open (x), which the netlist
-# may fill as it likes; scan_en is held low.
+# the inputs in in/; scan_en is held low.
 define run_equivalence
 cd $$(realpath $(1)) && { \
     echo "input_paths:"; \
@@ -49,7 +48,6 @@ cd $$(realpath $(1)) && { \
     echo "verilog_design2_top: '$(DESIGN)'"; \
     echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(2),'$(lib)'))]"; \
     echo "mode: replace"; \
-    echo "golden_x: dont_care"; \
     echo "coarse_cells: true"; \
     echo "clock: ['clk']"; \
     echo "constants: {scan_en: 0}"; \
