@@ -34,9 +34,10 @@ place:     $(RESULTS_DIR)/3_4_place.odb
 	@head -3 $(RESULTS_DIR)/reports/3_4_place.rpt
 cts:       $(RESULTS_DIR)/4_cts.odb
 route:     $(RESULTS_DIR)/5_route.odb
-final:     $(RESULTS_DIR)/6_final.odb
+final:     $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
+gds:       $(RESULTS_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place cts route final
+.PHONY: all synth floorplan place cts route final gds
 
 # ---- Stamps -------------------------------------------------------------------
 
@@ -81,7 +82,74 @@ $(eval $(call layout_stage,resize,3_2_scan.odb,3_3_resize))
 $(eval $(call layout_stage,detail_place,3_3_resize.odb,3_4_place))
 $(eval $(call layout_stage,cts,3_4_place.odb,4_cts))
 $(eval $(call layout_stage,route,4_cts.odb,5_route))
-$(eval $(call layout_stage,final,5_route.odb,6_final))
+$(eval $(call layout_stage,final,5_route.odb,6_final,flow/clock_report.tcl))
+
+$(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef: $(RESULTS_DIR)/6_final.odb
+
+# ---- Stream out ---------------------------------------------------------------
+
+# The layout is streamed with the platform's layer map, from a run-time copy
+# of its technology file that names every LEF by its full path. The stock
+# copy finds them relative to the DEF, and a GDS streamed from another folder
+# then loses its vias with only a warning. The SRAM has no layout in the kit
+# and stays an empty cell, so sign-off takes it as a black box.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS  = $(shell echo 'source flow/settings.tcl; puts "$$TECH_LEF $$SC_LEFS $$MACRO_LEF"' | tclsh)
+CELL_GDS     = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(RESULTS_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/settings.tcl
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/klayout.lyt
+	@echo "6_final.gds"
+	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
+	    -rd tech_file=$(RESULTS_DIR)/klayout.lyt -rd layer_map= -rd seal_file= \
+	    -rd in_files="$(CELL_GDS)" -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_final_gds.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/6_final_gds.log; exit 1; }
+	@grep -q "No orphan cells" $(LOG_DIR)/6_final_gds.log
+
+# ---- Reports and picture ------------------------------------------------------
+
+clock-report: $(RESULTS_DIR)/6_final.odb
+	$(call run_layout,flow/clock_report.tcl,$(LOG_DIR)/6_final_clock.log)
+	@cat $(RESULTS_DIR)/reports/6_final_clock.rpt
+
+PICTURE_DEF ?= $(RESULTS_DIR)/6_final.def
+
+picture: doc/layout.png
+
+doc/layout.png: $(PICTURE_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_RESOLUTION=0.35 PICTURE_FILE=$(abspath $@) \
+	    openroad -no_init -no_splash -threads 1 -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+# Drop map of the last whole sign-off, for the run record
+DROP_MAP_IR ?= build/signoff/$(DESIGN)/ir
+
+drop-map:
+	python3 flow/drop_map.py $(DROP_MAP_IR) $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/reports/drop_map.png
+
+.PHONY: clock-report picture drop-map
+
+# ---- Sign-off -----------------------------------------------------------------
+
+# The bumps' feed points follow the M9 straps of the floorplan.
+signoff/bumps.toml: $(RESULTS_DIR)/2_5_pdn.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< > $@
+
+# Every stage from a clean build folder, then the whole sign-off of that
+# folder and the project's own checks; both run even if one fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff:
+	$(MAKE) clean
+	$(MAKE) final signoff/bumps.toml
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) -D results=$(RESULTS_DIR) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+.PHONY: signoff
 
 # ---- Continuous integration ---------------------------------------------------
 
@@ -146,3 +214,8 @@ clean:
 	rm -rf $(RESULTS_DIR)
 
 .PHONY: clean
+
+# ---- Own checks and continuous integration -------------------------------------
+
+include scripts/checks.mk
+include ci.mk

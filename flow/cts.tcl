@@ -17,11 +17,12 @@ set_wire_rc -clock -layer $CTS_WIRE_LAYER
 # ---- Tree ---------------------------------------------------------------------
 
 # The SRAMs' own clock gates leave the clock while the tree is built and are
-# then joined to the net behind the root buffer, so the SRAMs are clocked well
-# ahead of the registers. Their inputs, which come straight from registers,
-# then meet the 50 ps hold without buffers, and their outputs and the gate
-# enables still have time to spare. Hung on the register tree instead, behind
-# an ICGx1 that drives the 25 fF clock pin, they were clocked 200 ps late.
+# then joined to the net behind the root buffer, so the SRAMs are clocked
+# about 115 ps (SS) ahead of the registers. Their inputs, which come straight
+# from registers, then meet the 50 ps hold without buffers, and their outputs
+# and the gate enables still have time to spare. Hung on the register tree
+# instead, behind an ICGx1 that drives the 25 fF clock pin, they were clocked
+# 200 ps late.
 set block [ord::get_db_block]
 set sram_gates {}
 foreach inst [$block getInsts] {
@@ -37,7 +38,10 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -sink_clustering_enable -balance_levels
+# Without a bound on skew the banks behind clock gates came up to 57 ps after
+# the rest, and the weight port's hold paid for it, since its minimum delay
+# counts from the mean arrival.
+clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW
 
 set root [[[$block findBTerm clk] getNet] getITerms]
 if {[llength $root] != 1} { error "the clock port drives [llength $root] pins, not one root buffer" }
@@ -52,15 +56,21 @@ read_sdc $SDC_FILE
 estimate_parasitics -placement
 
 repair_timing -setup
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+repair_hold
 detailed_placement
 check_placement -verbose
 
 write_stage 4_cts
 
+# ---- Reports ------------------------------------------------------------------
+
 estimate_parasitics -placement
 set report $REPORTS_DIR/4_cts.rpt
-report_clock_skew                  > $report
+report_worst_slack -max -digits 1  > $report
 report_wns -digits 1               >> $report
 report_tns -digits 1               >> $report
 report_worst_slack -min -digits 1  >> $report
+report_tns -min -digits 1          >> $report
+
+set clock_report_file $REPORTS_DIR/4_cts_clock.rpt
+source [file join [file dirname [info script]] clock_report.tcl]

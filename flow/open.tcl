@@ -41,6 +41,13 @@ proc write_stage {name} {
 
 # ---- Timing -------------------------------------------------------------------
 
+proc repair_hold {} {
+    set cells [get_lib_cells [lmap cell $::HOLD_CELLS { string cat */$cell _ASAP7_75t_* }]]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $::HOLD_SLACK_MARGIN
+    set_dont_use $cells
+}
+
 proc read_timing {} {
     global PLATFORM_DIR SDC_FILE
     read_sdc $SDC_FILE

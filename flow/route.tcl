@@ -17,11 +17,16 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+repair_hold
 detailed_placement
 global_route -end_incremental
 
 detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
     -output_drc $REPORTS_DIR/5_route_drc.rpt
+
+# The kit's LEF gives no antenna ratios, so this finds nothing here; it stops
+# the flow on a platform that has them.
+set antennas [check_antennas -report_file $REPORTS_DIR/5_route_antenna.rpt]
+if {$antennas} { error "$antennas nets break the antenna rules" }
 
 write_stage 5_route

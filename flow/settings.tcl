@@ -156,15 +156,22 @@ set PLACE_SEED          1
 
 # ---- Scan chains --------------------------------------------------------------
 
-set SCAN_CHAINS 8
+set SCAN_CHAINS     8
+set SCAN_GROUP_TILE 10.0
+set SCAN_STRIP      2.16
 
 # ---- Clock tree ---------------------------------------------------------------
 
 set CTS_BUFFERS       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set CTS_ROOT_BUFFER   BUFx12_ASAP7_75t_L
 set CTS_WIRE_LAYER    M5
+set CTS_MAX_SKEW      20
 set SRAM_CLOCK_GATE   ICGx4_ASAP7_75t_L
-set HOLD_SLACK_MARGIN 10
+
+# Hold repair may use the kit's delay cells, which the bar on small drives
+# above shuts out, so a port needs fewer cells.
+set HOLD_CELLS        {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set HOLD_SLACK_MARGIN 5
 
 # ---- Routing ------------------------------------------------------------------
 

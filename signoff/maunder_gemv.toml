@@ -2,13 +2,23 @@
 # maunder_gemv.toml  Sign-off configuration of the block
 # ============================================================================
 
-include = "signoff/maunder_gemv.limits.toml"
+include = ["signoff/maunder_gemv.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 
+# Build folder of the layout; -D results=FOLDER judges another one
+[vars]
+results = "build/maunder_gemv"
+
 [files]
-synth = "build/maunder_gemv/1_synth.v"
-def   = "build/maunder_gemv/6_final.def"
-gds   = "build/maunder_gemv/6_final.gds"
+synth = "$results/1_synth.v"
+def   = "$results/6_final.def"
+gds   = "$results/6_final.gds"
+
+# Full-load window of the workload run, bubble-free on both streams
+[power]
+workload = "test=workload"
+from_ns  = "full_start_ns"
+to_ns    = "full_end_ns"
 
 [[macro]]
 name  = "fakeram_256x64"
