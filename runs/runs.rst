@@ -1,0 +1,20 @@
+====
+Runs
+====
+
+Each run that decided something is listed below, with a record of its own
+beside this file. Slacks are those of the sign-off at SS (setup) and FF
+(hold) on the extracted layout, except for a run that stopped at placement,
+whose slacks are the flow's own estimate at SS. Overflow is that of global
+routing, DRC counts the markers that the sign-off judges (the rules that
+stock blocks break too aside), and area is the cell area without fill and
+taps (for r01, that of the scanned netlist).
+
+===  =============================  ==============  ========  ========  =========  ========  ===  ==========
+Run  Purpose                        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+===  =============================  ==============  ========  ========  =========  ========  ===  ==========
+r01  first synthesis, lane count    placement       -15.0     -40.0     n/a        n/a       n/a  3,890
+r02  first sign-off                 sign-off        +22.0     0         +6.7       0         0    4,527
+r03  scan order, delay cells        sign-off        +31.2     0         +8.2       0         0    4,239
+r04  clean build, figures recorded  sign-off, PASS  +31.2     0         +8.2       0         0    4,239
+===  =============================  ==============  ========  ========  =========  ========  ===  ==========
