@@ -23,9 +23,9 @@ the pipeline, clocking, reset, test, floorplan and budgets.
 The targets of the block are listed in the following table. They are the
 specification's and are not relaxed.
 
-================================== ==============================================
+================================== =============================================
 Target                             Value
-================================== ==============================================
+================================== =============================================
 Core clock                         941 ps at SS 0.63 V 100 C; hold also at FF
 Clock uncertainty                  28 ps setup, 8 ps hold
 On-chip variation                  5% early and late on cells and nets
@@ -39,7 +39,7 @@ Static IR drop                     at most 3% per rail, each SRAM at 5 mW
 Stalled standard-cell power        at most 18% of full-load power
 Throughput                         at least 60 nonzeros a cycle (64 peak)
 Routing                            signals on M1 to M7, supply grid up to M9
-================================== ==============================================
+================================== =============================================
 
 3. Units
 ========
@@ -76,9 +76,9 @@ is registered at edge 0 reaches every lane's operand registers at edge 5,
 which is the five-cycle limit on the broadcast. The stages are given in the
 following table.
 
-===== ================================================== ============================================
+===== ================================================== ===========================================
 Edge  Activation path                                    Weight path
-===== ================================================== ============================================
+===== ================================================== ===========================================
 0     read address register (``sequencer``)
 1     SRAM registered read
 2     read-data register, bank and half select
@@ -89,7 +89,7 @@ Edge  Activation path                                    Weight path
 7     segment sum
 8     scaled segment sum
 9     accumulator, and row-sum register at a row's end
-===== ================================================== ============================================
+===== ================================================== ===========================================
 
 Every stage carries a valid bit, and the items of one GEMV follow each other
 in read order: row block by row block, and within a row block word 0 to
@@ -172,6 +172,13 @@ The block has one clock, ``clk``, and no asynchronous input. The SDC clock is
 named ``clk``. The modes are ``func`` (941 ps) and ``shift`` (scan shift,
 10 ns, ``scan_en`` held at 1 by case analysis).
 
+One tree is built from ``clk``, with wire values of M5 and at most 20 ps of
+skew at the registers. The 67 bank clock gates sit early in it, next to
+their banks. The eight SRAM clock gates are sized up and joined right behind
+the root buffer, so the SRAMs are clocked about 115 ps (SS) and 70 ps (FF)
+before the registers. Their inputs then meet hold without buffers, and their
+outputs gain that time for setup.
+
 7.2 Reset
 ---------
 
@@ -198,10 +205,39 @@ explicit ``clock_gate`` instances, one for each register bank of about 64 to
 
 The outline is a rectangle about 1.3 times taller than wide, sized for a
 starting utilization of 54% (standard cells, taps and macros over the core
-area). The SRAMs form a band across the middle of the die in two rows. A row
+area). The plan's first estimate of 6,700 um2 of cells, 5,618 um2 of SRAM
+(8 x 16.72 x 42 um) and 150 um2 of taps gave a core of 133 by 172 um. The
+first synthesis has 3,890 um2 of cells once the flip-flops are scanned, and
+about 131 um2 of taps, so the core is
+(3,890 + 131 + 5,618) / 0.54 = 17,850 um2, or 117.2 by 152.3 um at an aspect
+ratio of 1.3. A margin of 2.16 um on every side gives a die of 121.6 by
+156.6 um (19,035 um2). The floorplan script repeats this derivation from
+each netlist.
+
+The main sizes of the floorplan are given in the following table, in um from
+the die's south-west corner.
+
+============================== =========================================
+Item                           Size or place
+============================== =========================================
+Die                            121.554 x 156.600
+SRAM                           16.72 x 42.0
+Pin channel within a pair      10.0
+Gap between pairs              6.48
+South SRAM row (half 0)        y 28.08 to 70.08, x 14.26 to 107.44
+Spine                          y 70.08 to 79.92
+North SRAM row (half 1)        y 79.92 to 121.92
+West column                    x 0 to 14.26
+East column                    x 107.44 to 121.55
+South lane tiles               y 0 to 28.08
+North lane tiles               y 121.92 to 156.60, less the keep-out
+Keep-out                       x 96.55 to 121.55, y 131.60 to 156.60
+============================== =========================================
+
+The SRAMs form a band across the middle of the die in two rows. A row
 holds two pairs, and a pair is a low-part SRAM mirrored (MY, pins east) facing
 a high-part SRAM (R0, pins west) across a pin channel about 10 um wide. The
-channel carries about 280 wires and the hold buffers of the SRAM inputs. The
+channel carries about 280 wires. The
 south row is half 0 and the north row half 1. A horizontal spine between the
 rows holds the read address register, the read-data register, the first
 broadcast level, the sequencer and ``stall_q``, so the stall starts at the

@@ -1,0 +1,95 @@
+==================================
+Maunder-GEMV integration notes
+==================================
+
+1. Block
+========
+
+``maunder_gemv`` is a hard macro with one clock, one synchronous reset and
+three AXI4-Stream ports. The chip places 32 copies, one for each pair of HBM
+pseudo-channels. Its ports, formats and outcomes are given in the interface
+specification, and its internals in the design specification. This document
+covers what the chip needs to place, connect, time and power the block.
+
+2. Views
+========
+
+``make views`` builds the hand-off views from the signed-off layout into
+``build/maunder_gemv/views/``. They are listed in the following table.
+
+=========================== ====================================================
+View                        Contents
+=========================== ====================================================
+``maunder_gemv.gds``        layout merged with the kit's cells and the SRAMs
+``maunder_gemv.lef``        abstract: outline, pins, blockages up to M7
+``maunder_gemv_SS.lib``     timing model at SS 0.63 V 100 C
+``maunder_gemv_FF.lib``     timing model at FF
+``maunder_gemv.v``          final netlist
+``maunder_gemv.spef``       extracted parasitics
+``maunder_gemv_func.sdc``   functional constraints, 941 ps
+``maunder_gemv_shift.sdc``  scan shift constraints, 10 ns
+=========================== ====================================================
+
+Each timing model is written in a session that holds its corner alone, from
+constraints without the port driving cells, so that the fast model does not
+take the slow corner's clock-to-output and the clock port's driver is not
+counted twice.
+
+3. Placement and pins
+=====================
+
+The weight port lies on the west edge, segments 0 to 3 in the lower half and
+4 to 7 in the upper half, facing the memory fabric. ``act_*``, ``clk``,
+``rst_n``, ``res_*`` and ``scan_*`` lie on the east edge below the keep-out,
+from north to south, facing the vector unit. Pins are on M4 and M6.
+
+The 25 um by 25 um corner at the north-east holds no cells and no signal
+routing on M1 to M7. It is reserved for the slice's voltage and thermal
+monitor, which the chip places there. The M8 and M9 grid continues over it.
+
+4. Supply
+=========
+
+The block's grid runs up to M9, and signals use M1 to M7 only. The chip
+connects VDD and VSS on the M9 straps. Static drop was judged with feed
+points that model micro-bumps on a 50 um pitch for each rail, VDD and VSS
+offset by 25 um, each bump as points on the M9 straps under a 16 um pad, and
+every SRAM at 5 mW. The chip's bump map replaces this model. The 3% limit
+is the block's own share, because in a hierarchy the drops of the levels add,
+so the chip's grid above the bumps must hold its drop within the chip's own
+budget.
+
+5. Clock and reset
+==================
+
+``clk`` enters on the east edge and feeds one tree with the clock gates near
+its root. The port budgets count from the mean clock arrival at the
+registers, which the timing models report as the clock's insertion delay.
+The chip's clock tree balances the block's clock pin against its own
+registers with that latency.
+
+``rst_n`` is synchronous, active low, and must be held low for at least three
+cycles. After a reset, the system must finish or cancel old weight requests
+before it sends the first configuration, and send the first weight beat at
+least three cycles after that configuration beat.
+
+6. Rules for the neighbours
+===========================
+
+Two rules bind the memory fabric and the vector unit, because the ports
+depend on each other:
+
+1. ``act_tready`` may wait on ``res_tready``, so the vector unit must never
+   make ``res_tready`` wait on a transfer of the activation port.
+2. Once the first beat of a GEMV is sent, its remaining beats must follow
+   without waiting on this block's results.
+
+7. Test
+=======
+
+Scan shift runs at 10 ns with ``scan_en`` at 1, which also opens every clock
+gate. The eight chains run from ``scan_in[c]`` to ``scan_out[c]``, have 814
+or 815 flip-flops each, and invert at some stages. Their lengths and
+parities are printed by ``make scan-shift``. The SRAMs are outside the
+chains. In functional mode ``scan_en`` must be 0, and ``scan_out`` is
+undefined.
