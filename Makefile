@@ -139,14 +139,15 @@ signoff/bumps.toml: $(RESULTS_DIR)/2_5_pdn.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< > $@
 
 # Every stage from a clean build folder, then the whole sign-off of that
-# folder and the project's own checks; both run even if one fails.
+# folder, the project's own checks and the hand-off views; all run even
+# if one fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff:
 	$(MAKE) clean
 	$(MAKE) final signoff/bumps.toml
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) -D results=$(RESULTS_DIR) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks check-layout views || status=1; \
 	exit $$status
 
 .PHONY: signoff
@@ -219,3 +220,52 @@ clean:
 
 include scripts/checks.mk
 include ci.mk
+
+# ---- Hand-off views -----------------------------------------------------------
+
+# The views are written from the final layout into one folder. Its work/
+# folder holds the run-time constraints, the logs and the check's report.
+VIEWS_DIR  := $(RESULTS_DIR)/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef _SS.lib _FF.lib .v .spef _func.sdc _shift.sdc)
+VIEW_INPUTS = flow/views.tcl $(SETTINGS) $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef
+
+views: $(VIEW_FILES)
+	@echo "view check"
+	VIEW=check VIEWS_DIR=$(VIEWS_DIR) openroad -no_init -no_splash -exit flow/views.tcl \
+	    > $(VIEWS_WORK)/check.log 2>&1 || { tail -5 $(VIEWS_WORK)/check.log; grep -hs '^FAIL' $(VIEWS_WORK)/view_check.rpt; exit 1; }
+	@sed '/failures$$/q' $(VIEWS_WORK)/view_check.rpt
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/6_final.gds
+$(VIEWS_DIR)/$(DESIGN).v: $(RESULTS_DIR)/6_final.v
+$(VIEWS_DIR)/$(DESIGN).spef: $(RESULTS_DIR)/6_final.spef
+$(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef:
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The timing models read the functional constraints without the port driving
+# cells, which write_timing_model would count into every arc of the clock port.
+$(VIEWS_WORK)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+	@! grep -n set_driving_cell $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS) $(addprefix $(VIEWS_WORK)/constraints/,func.sdc common.sdc) /opt/signoff/sdc.tcl
+	@echo "$(@F)"
+	@mkdir -p $(VIEWS_WORK)
+	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_WORK)/constraints/func.sdc \
+	    $(call run_layout,flow/views.tcl,$(VIEWS_WORK)/$*.log)
+
+# The constraints are written by openroad from the DEF (see flow/views.tcl).
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEW_INPUTS) $(RESULTS_DIR)/6_final.def constraints/%.sdc constraints/common.sdc /opt/signoff/sdc.tcl
+	@echo "$(@F)"
+	@mkdir -p $(VIEWS_WORK)
+	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) openroad -no_init -no_splash -exit flow/views.tcl \
+	    > $(VIEWS_WORK)/$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_INPUTS)
+	@echo "$(@F)"
+	@mkdir -p $(VIEWS_WORK)
+	VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) $(call run_layout,flow/views.tcl,$(VIEWS_WORK)/abstract.log)
+
+.PHONY: views

@@ -17,23 +17,30 @@ covers what the chip needs to place, connect, time and power the block.
 ``make views`` builds the hand-off views from the signed-off layout into
 ``build/maunder_gemv/views/``. They are listed in the following table.
 
-=========================== ====================================================
+=========================== ==========================================================
 View                        Contents
-=========================== ====================================================
-``maunder_gemv.gds``        layout merged with the kit's cells and the SRAMs
-``maunder_gemv.lef``        abstract: outline, pins, blockages up to M7
+=========================== ==========================================================
+``maunder_gemv.gds``        layout merged with the kit's cells; the SRAM cell is empty
+``maunder_gemv.lef``        abstract: outline, pins, M1 to M7 blocked but for the
+                            keep-out, supply pins on the M8 and M9 straps
 ``maunder_gemv_SS.lib``     timing model at SS 0.63 V 100 C
 ``maunder_gemv_FF.lib``     timing model at FF
 ``maunder_gemv.v``          final netlist
 ``maunder_gemv.spef``       extracted parasitics
-``maunder_gemv_func.sdc``   functional constraints, 941 ps
-``maunder_gemv_shift.sdc``  scan shift constraints, 10 ns
-=========================== ====================================================
+``maunder_gemv_func.sdc``   functional constraints, 941 ps, plain SDC commands
+``maunder_gemv_shift.sdc``  scan shift constraints, 10 ns, plain SDC commands
+=========================== ==========================================================
 
 Each timing model is written in a session that holds its corner alone, from
 constraints without the port driving cells, so that the fast model does not
 take the slow corner's clock-to-output and the clock port's driver is not
-counted twice.
+counted twice. The models carry the 5% derates in their setup and hold
+checks but not in their clock-to-output arcs, so the chip applies its own
+derates to them. The 64 reserved bits of the weight port have no arcs. The
+kit has no layout of the SRAM, so its cell in the GDS is empty and the chip
+takes it from the memory's own views. ``make views`` ends with a check that
+the LEF and both models carry every port of the netlist and that every
+clock-to-output is shorter at FF than at SS.
 
 3. Placement and pins
 =====================
@@ -64,9 +71,18 @@ budget.
 
 ``clk`` enters on the east edge and feeds one tree with the clock gates near
 its root. The port budgets count from the mean clock arrival at the
-registers, which the timing models report as the clock's insertion delay.
-The chip's clock tree balances the block's clock pin against its own
-registers with that latency.
+registers. The insertion delays of the final layout, without the port's
+driving cell, are given in the following table. The chip's clock tree
+balances the block's clock pin against its own registers with the mean
+arrival.
+
+================================= =========== ===========
+Clock arrival                     SS          FF
+================================= =========== ===========
+Mean at the registers             243.0 ps    148.4 ps
+Earliest (SRAM clock pins)        120.8 ps    71.2 ps
+Latest                            255.4 ps    159.3 ps
+================================= =========== ===========
 
 ``rst_n`` is synchronous, active low, and must be held low for at least three
 cycles. After a reset, the system must finish or cancel old weight requests

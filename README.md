@@ -1,0 +1,112 @@
+# Maunder-GEMV
+
+Maunder-GEMV is the sparse-weight INT4 GEMV slice of an LLM decode
+accelerator. It multiplies a 2:4-sparse INT4 weight matrix, streamed in on a
+512-bit AXI4-Stream port, by an INT8 activation vector held in eight
+256x64 SRAMs, and returns exact INT32 row sums on a 64-bit stream. Eight row
+lanes take 64 nonzeros a cycle. The block is a flat ASAP7 hard macro,
+`maunder_gemv`, at 941 ps (1.0625 GHz) at SS 0.63 V 100 C.
+
+<img src="doc/layout.png" alt="Routed layout of maunder_gemv" width="240">
+
+## Status
+
+The block is signed off: a clean rebuild of commit `ad97aa4` gave SIGNOFF PASS
+with every check of the sign-off passing and nothing pending, and every own
+check passed (run r05). The RTL is frozen at commit `ba22a27`. The die is
+121.554 by 156.600 um (19,035 um2). Acceptance of the views by the chip's
+integration owner is outside this repository and has not taken place.
+
+The targets of the specification against the measured figures are given in
+the following table. Figures are from run r05, a clean rebuild of commit `ad97aa4`.
+
+| Target | Bar | Measured | Measured by |
+|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C | 941 ps | +31.2 ps slack (func), +6,548 ps (shift) | `signoff` slack |
+| Hold at FF | no negative slack | +8.2 ps | `signoff` slack |
+| Uncertainty, OCV | 28 ps setup, 8 ps hold, 5% derates | in both SDCs | `signoff` sdc |
+| Port delays | wgt 375 ps, act and res 470 ps, rst_n 420 ps | met, port skew 6.8 ps | `signoff` sdc, slack, clocks |
+| Starting utilization | 54% | 53.96% | `make check-layout` |
+| SLVT share | at most 35% of cells | 7.5% | `make vt-share` |
+| Static IR drop, each SRAM at 5 mW | at most 3% a rail | 1.46% (10.2 mV), estimate | `signoff` ir |
+| Stalled standard-cell power | at most 18% of full load | 6.8% stalled, 6.8% in a bubble | `make stall-power` |
+| Throughput | at least 60 nonzeros a cycle | 63.5 | bench `+test=workload` |
+| Keep-out | 25 x 25 um, north-east, no cells or M1-M7 routing | empty and blocked | `make check-layout` |
+| Routing layers | signals M1 to M7, grid to M9 | signals M2 to M7 | `signoff` routing |
+| Placed cells | about 50,000 planned, 100,000 ceiling | 23,645 | `signoff` placement |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30, 20 of 20 | `signoff` coverage, mutants |
+
+## Build and test
+
+The installed sign-off command `signoff` is required: it is the project's
+sign-off, and only its SIGNOFF PASS counts as signed off. Synthesis, layout,
+simulation and equivalence run on the tools listed in [tools/](tools/README.rst),
+which also gives their versions and the step that each tool runs. Layout
+scripts are OpenROAD Tcl, and pictures use OpenROAD and KLayout.
+
+The test command, which CI runs:
+
+    make ci
+
+It runs `signoff` on the sources, bench, coverage and mutants, the flow
+through global placement with its checks and the proof that its netlist
+equals the RTL, the early sign-off of the placed layout, the floorplan and
+scan check and its planted faults, and the four-state reset simulation.
+
+Other targets:
+
+| Target | Result |
+|---|---|
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow up to that stage, in `build/maunder_gemv/` |
+| `make gds`, `make picture` | the merged GDS and the layout picture |
+| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC for integration |
+| `make checks` | scan shift, four-state, threshold share and stalled power |
+| `make signoff` | everything from a clean checkout, then the whole sign-off and the own checks |
+
+`build/` may be a link to a cache folder. Each stage reruns only when the
+content of its inputs changes.
+
+## Documents
+
+- [Design specification](doc/spec.rst): units, pipeline, clocking, reset, floorplan, budgets.
+- [Interface specification](doc/interface.rst): ports, formats and every outcome at the ports.
+- [Integration notes](doc/integration.rst): views, pins, supply and rules for the neighbours.
+- [Design review](doc/design_review.rst): findings on the plan and what covers them.
+- [Runs](runs/runs.rst): the table of runs and a record of each decisive one.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | bit-exact reference model |
+| `tb/` | self-checking testbench and the SRAM model |
+| `constraints/` | SDC by mode |
+| `flow/` | layout scripts, one per stage |
+| `tools/` | tool command lines and synthesis script |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits, bump feed points |
+| `tests/cases/` | bad inputs that the own checks must fail on |
+| `runs/` | run table and records |
+
+## Open items
+
+- The design places 23,645 cells against the plan's estimate of about
+  50,000. Eight lanes is the largest count that the plan allows, and no
+  logic is added to reach a size (run r01).
+- The SRAM has a typical timing view and no layout in the kit. Every figure
+  on an SRAM path, and the SRAMs' power and drop, is an estimate, and the
+  layout checks take the macro as a black box.
+- Each sign-off run checks 42 of the die's 208 DRC windows. Three further
+  draws were clean, and the other windows have not been checked.
+- The sign-off's own draw of mutants is caught in full. In other draws
+  (`--seed 1` to `7`) four mutants survive the bench: an SRAM clock gate
+  enable stuck at 1, the reset value of the SRAM write valid, the reset term
+  of the configuration handshake stuck inactive, and bit 0 of the drain's
+  reserved-entry count stuck at 0. By reasoning, not by proof, the first
+  changes only power, the second rewrites the word last written, the third
+  accepts a configuration that the reset then clears, and the fourth
+  differs only at a count of three, which the stall never lets the drain
+  reach. They stand as listed weaknesses.
+- `scan_out` is undefined in functional mode once the chains are stitched,
+  because most chains end on datapath flip-flops without reset.
