@@ -8,6 +8,12 @@ LOG_DIR     := $(RESULTS_DIR)/logs
 STAMP_DIR   := $(RESULTS_DIR)/stamps
 export RESULTS_DIR
 
+# Installed flow scripts and kit, where the environment does not name them
+FLOW_HOME  ?= /opt/orfs/flow
+PDK_ROOT   ?= /opt/pdk
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PDK_ROOT PYTHON_EXE
+
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETTINGS  := flow/settings.tcl flow/open.tcl
 SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
