@@ -20,7 +20,7 @@ set_load 10 [get_ports {act_tready res_tdata[*] res_tlast res_tvalid scan_out[*]
 source [file join [file dirname [info script]] common.sdc]
 
 # Port delays count from the mean clock arrival at the registers once the tree
-# is built; before that the helper gives the clock alone.
+# is built; before that the procedure gives the clock alone.
 set outside [at_mean_arrival clk]
 
 # ---- Weight port, west edge ---------------------------------------------------

@@ -44,7 +44,7 @@ if {$VIEW in {SS FF}} {
 # refer the port delays to a gated register, which OpenSTA leaves unclocked,
 # and every port path is then lost. The file is written as the flow times the
 # block, both corners loaded and with the port drivers, and needs neither the
-# sources nor the port budget helper.
+# sources nor the port budget procedure.
 if {$VIEW in {func shift}} {
     read_lef $TECH_LEF
     foreach lef $SC_LEFS { read_lef $lef }

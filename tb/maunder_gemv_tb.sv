@@ -546,7 +546,7 @@ module maunder_gemv_tb;
     endfunction
 
     // ========================================================================
-    // Stimulus helpers
+    // Stimulus tasks
     // ========================================================================
 
     task automatic wait_cycles(int count);
