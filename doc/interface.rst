@@ -205,6 +205,27 @@ next GEMV's beats to the current one, and the block then discards beats until
 the next flagged beat. Results of such a GEMV are not specified, but every
 later GEMV whose first beat is flagged is computed correctly.
 
+6.1 State visible at the ports
+------------------------------
+
+The block has no register interface. The state that decides what the ports
+do is held in the registers listed in the following table, with their values
+after a reset. A configuration beat writes the GEMV fields when it is
+accepted.
+
+================= ================================================= ===================
+State             Meaning                                           After reset
+================= ================================================= ===================
+``k_code``        K of the current GEMV, from the configuration     unset
+``row_code``      row count of the current GEMV                     unset
+read half         half that the GEMV reads                          1
+load half         half that data beats write                        0
+load pointer      next word of the load half                        0
+weight state      discard all, seek first beat, in a GEMV, or held  discard all
+GEMV position     row block and word of the next weight beat        none
+result buffer     row sums to leave: two row blocks and one beat    empty
+================= ================================================= ===================
+
 7. Results and ordering rules
 =============================
 
