@@ -18,5 +18,5 @@ r02  first sign-off                 sign-off        +22.0     0         +6.7    
 r03  scan order, delay cells        sign-off        +31.2     0         +8.2       0         0    4,239
 r04  clean build, figures recorded  sign-off, PASS  +31.2     0         +8.2       0         0    4,239
 r05  clean clone, RTL freeze        sign-off, PASS  +31.2     0         +8.2       0         0    4,239
-r06  views, release bars           sign-off, PASS  +31.2     0         +8.2       0         0    4,239
+r06  views, release bars            sign-off, PASS  +31.2     0         +8.2       0         0    4,239
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========
