@@ -8,8 +8,7 @@ Maunder-GEMV integration notes
 ``maunder_gemv`` is a hard macro with one clock, one synchronous reset and
 three AXI4-Stream ports. The chip places 32 copies, one for each pair of HBM
 pseudo-channels. Its ports, formats and outcomes are given in the interface
-specification, and its internals in the design specification. This document
-covers what the chip needs to place, connect, time and power the block.
+specification, and its internals in the design specification.
 
 2. Views
 ========
@@ -24,12 +23,16 @@ View                        Contents
 ``maunder_gemv.lef``        abstract: outline, pins, M1 to M7 blocked but for the
                             keep-out, supply pins on the M8 and M9 straps
 ``maunder_gemv_SS.lib``     timing model at SS 0.63 V 100 C
-``maunder_gemv_FF.lib``     timing model at FF
+``maunder_gemv_FF.lib``     timing model at FF 0.77 V 0 C
 ``maunder_gemv.v``          final netlist
 ``maunder_gemv.spef``       extracted parasitics
 ``maunder_gemv_func.sdc``   functional constraints, 941 ps, plain SDC commands
 ``maunder_gemv_shift.sdc``  scan shift constraints, 10 ns, plain SDC commands
 =========================== ==========================================================
+
+The bit-exact reference model of the block's function is the package
+``gemv_model`` in ``model/gemv_model.sv``, and the SRAM's simulation model,
+which writes plainly, is ``tb/fakeram_256x64.sv``.
 
 Each timing model is written in a session that holds its corner alone, from
 constraints without the port driving cells, so that the fast model does not
@@ -45,8 +48,11 @@ clock-to-output is shorter at FF than at SS.
 3. Placement and pins
 =====================
 
-The weight port lies on the west edge, segments 0 to 3 in the lower half and
-4 to 7 in the upper half, facing the memory fabric. ``act_*``, ``clk``,
+The weight port lies on the west edge, facing the memory fabric. From south
+to north it carries ``wgt_tdata[0]`` to ``wgt_tdata[255]`` (segments 0 to 3),
+then ``wgt_tvalid``, ``wgt_tuser`` and ``wgt_tready`` at mid height, then
+``wgt_tdata[256]`` to ``wgt_tdata[511]`` (segments 4 to 7). Pins are spread
+evenly along the edge and alternate between M4 and M6. ``act_*``, ``clk``,
 ``rst_n``, ``res_*`` and ``scan_*`` lie on the east edge below the keep-out,
 from north to south, facing the vector unit. Pins are on M4 and M6.
 
@@ -71,34 +77,29 @@ budget.
 
 ``clk`` enters on the east edge and feeds one tree with the clock gates near
 its root. The port budgets count from the mean clock arrival at the
-registers. The insertion delays of the final layout, without the port's
-driving cell, are given in the following table. The chip's clock tree
-balances the block's clock pin against its own registers with the mean
-arrival.
+registers. The clock arrivals of the final layout, with ``BUFx4_ASAP7_75t_L``
+driving the clock port, are given in the following table (run r06). Without
+that driver, as the timing models count it, the mean arrival is 243.0 ps at
+SS and 148.4 ps at FF. The chip's clock tree balances the block's clock pin
+against its own registers with the mean arrival.
 
-================================= =========== ===========
-Clock arrival                     SS          FF
-================================= =========== ===========
-Mean at the registers             243.0 ps    148.4 ps
-Earliest (SRAM clock pins)        120.8 ps    71.2 ps
-Latest                            255.4 ps    159.3 ps
-================================= =========== ===========
+================================= ================ ================
+Clock arrival                     SS               FF
+================================= ================ ================
+Registers, mean                   268.6 ps         158.4 ps
+Registers, spread                 262.2 to 273.5   151.9 to 165.1
+Port registers, spread            266.4 to 273.5   155.3 to 162.2
+SRAM clock pins                   148.6 to 155.5   82.6 to 90.5
+================================= ================ ================
 
-``rst_n`` is synchronous, active low, and must be held low for at least three
-cycles. After a reset, the system must finish or cancel old weight requests
-before it sends the first configuration, and send the first weight beat at
-least three cycles after that configuration beat.
+The reset and the timing of the first weight beat after it are given in the
+interface specification, section 8.
 
 6. Rules for the neighbours
 ===========================
 
-Two rules bind the memory fabric and the vector unit, because the ports
-depend on each other:
-
-1. ``act_tready`` may wait on ``res_tready``, so the vector unit must never
-   make ``res_tready`` wait on a transfer of the activation port.
-2. Once the first beat of a GEMV is sent, its remaining beats must follow
-   without waiting on this block's results.
+The memory fabric and the vector unit must keep the two rules of the
+interface specification, section 7, because the ports depend on each other.
 
 7. Test
 =======

@@ -13,9 +13,8 @@ AXI4-Stream handshake: a beat moves on a rising edge of ``clk`` at which both
 ``*_tvalid`` and ``*_tready`` are 1. A source holds its beat stable while
 ``*_tvalid`` is 1 and ``*_tready`` is 0.
 
-This document gives everything that is visible at the ports. A testbench can
-be written from it alone. The internal pipeline is described in the design
-specification.
+A testbench can be written from this document alone. The internal pipeline
+is described in the design specification.
 
 2. Ports
 ========
@@ -66,7 +65,6 @@ Bits            Field         Meaning
 =============== ============= ================================================
 4j+3 .. 4j      ``w[j]``      nonzero j, signed INT4 (-8 to 7)
 33+2j .. 32+2j  ``pos[j]``    position of nonzero j within its group of four
-47 .. 32        (positions)   ``pos[7]`` to ``pos[0]``
 55 .. 48        ``scale``     unsigned group scale (0 to 255)
 63 .. 56        reserved      ignored
 =============== ============= ================================================
@@ -96,9 +94,9 @@ configuration beat.
 =========== ============ =======================================================
 Bits        Field        Meaning
 =========== ============ =======================================================
-5 .. 0      ``k_code``   K = 128 x ``k_code``; 0 means 64, so K is 128 to 8,192
+5 .. 0      ``k_code``   K = 128 x ``k_code``, with 0 for 64, so K is 128 to 8,192
 15 .. 6     reserved     ignored
-27 .. 16    ``row_code`` rows = 8 x ``row_code``; 0 means 4,096, so 8 to 32,768
+27 .. 16    ``row_code`` rows = 8 x ``row_code``, with 0 for 4,096, so 8 to 32,768
 31 .. 28    reserved     ignored
 32          ``swap``     1: the loaded half becomes the read half
 127 .. 33   reserved     ignored
@@ -155,8 +153,8 @@ more than 512 data beats before ``act_tlast``           beats past word 511 are 
 data beats after ``act_tlast`` and before a swap        they start a new vector at word 0 of the same load half,
                                                         and overwrite the previous one word by word
 a vector shorter than K                                 the GEMV reads the half's older contents past the
-                                                        vector's end; a word never written since power-up reads
-                                                        as an unknown value and makes every row sum unknown
+                                                        vector's end, and a word never written since power-up
+                                                        reads as an unknown value and makes the row sums unknown
 ======================================================= ==========================================================
 
 5.2 Configuration and swap
@@ -175,7 +173,7 @@ effect for the GEMV that it starts, and:
 
 A swap with no new vector since the last swap still exchanges the halves, so
 the GEMV reads whatever the other half holds. ``act_tready`` may drop while a
-configuration or a data beat waits. Beats are never reordered.
+configuration or a data beat waits. Beats keep their order.
 
 6. Weight stream
 ================
@@ -188,10 +186,10 @@ behaviour in each state is given in the following table.
 State                                           Weight beats
 =============================================== ==================================================================
 after reset, before any configuration           accepted and discarded, ``wgt_tuser`` = 1 included
-configuration accepted, first beat expected     a beat with ``wgt_tuser`` = 0 is accepted and discarded; the
+configuration accepted, first beat expected     a beat with ``wgt_tuser`` = 0 is accepted and discarded, and the
                                                 first beat with ``wgt_tuser`` = 1 starts the GEMV
 inside a GEMV, after its first beat             each beat is the next beat of the GEMV, whatever its
-                                                ``wgt_tuser``; the GEMV ends after ``W x B`` beats
+                                                ``wgt_tuser``, and the GEMV ends after ``W x B`` beats
 GEMV ended, next configuration not accepted     beats are held in order until it is, then treated as above
 =============================================== ==================================================================
 
@@ -200,10 +198,13 @@ flagged first beat waits at the head of the buffer, so ``wgt_tready`` drops
 for up to four cycles there. Within a GEMV a continuously valid stream passes
 at one beat a cycle.
 
-A stream whose GEMV is shorter than the configured count therefore lends its
-next GEMV's beats to the current one, and the block then discards beats until
-the next flagged beat. Results of such a GEMV are not specified, but every
-later GEMV whose first beat is flagged is computed correctly.
+A flag inside a GEMV therefore has no effect. A GEMV whose stream is shorter
+than the configured count takes the first beats of the next GEMV as its own,
+and its row sums are computed over the ``W x B`` beats that it takes, as
+section 4 defines them. The next configuration then discards beats up to the
+next flagged beat, which belongs to the GEMV after its own. Each later
+configuration meets the weights of the GEMV after its own in the same way,
+until a reset restarts both streams (section 8).
 
 6.1 State visible at the ports
 ------------------------------
@@ -259,11 +260,11 @@ the first at which it is sampled high again.
 ================================ ==============================================================
 Signal                           Behaviour
 ================================ ==============================================================
-``wgt_tready``, ``act_tready``   0 from edge 1 until edge R+3; 1 again from edge R+3 if space
+``wgt_tready``, ``act_tready``   0 from edge 1 until edge R+3, and 1 again from edge R+3 if space
 ``res_tvalid``                   0 from edge 1 until at least edge R+3
 ``res_tlast``                    0 whenever ``res_tvalid`` is 0
 beats accepted at edge 1         discarded (the logic behind the port has not yet been reset)
-result beat transferred at       a real transfer, in order; later result beats of the
+result beat transferred at       a real transfer, in order, and later result beats of the
 edge 1                           interrupted GEMV are dropped
 first possible transfer          at edge R+4 on ``wgt_*`` and ``act_*``
 after the reset                  half 0 loads, half 1 is read, load pointer 0, no configuration;
@@ -298,6 +299,7 @@ orders follow placement. The SRAMs are not on the chains. In functional mode
 
 With both streams free of bubbles, every row block of ``W`` beats takes
 ``W`` cycles, so eight lanes take 64 nonzeros a cycle. A GEMV adds a fixed
-latency of about 20 cycles from its first weight beat to its last result beat,
-and back-to-back GEMVs lose about 5 cycles each between them. A GEMV of 512
+latency of about 16 cycles from its first weight beat to its last result beat
+(2,064 cycles for the 2,048 beats of the workload run), and back-to-back GEMVs
+lose four cycles each between them. A GEMV of 512
 or more beats therefore sustains at least 60 nonzeros a cycle.

@@ -11,11 +11,11 @@ activation vector held in on-block SRAM, and returns exact INT32 row sums.
 The chip carries 32 copies, one for each pair of HBM pseudo-channels.
 
 The block is hardened as one flat level, ``maunder_gemv``, in ASAP7. It runs
-at 941 ps (1.0625 GHz) at the slow corner (SS, 0.63 V, 100 C), holds about
-50,000 placed cells and eight ``fakeram_256x64`` macros, and has one clock
-and one reset. The ports, data formats and every outcome visible at the ports
-are given in the interface specification. This document covers the units,
-the pipeline, clocking, reset, test, floorplan and budgets.
+at 941 ps (1.0625 GHz) at the slow corner (SS, 0.63 V, 100 C), holds eight
+``fakeram_256x64`` macros, and has one clock and one reset. It was planned at
+about 50,000 placed cells and places 23,645, because eight lanes, the most
+that the plan allows, need no more (run r01). The ports, data formats and
+outcomes at the ports are given in the interface specification.
 
 2. Targets
 ==========
@@ -26,13 +26,14 @@ specification's and are not relaxed.
 ================================== =============================================
 Target                             Value
 ================================== =============================================
-Core clock                         941 ps at SS 0.63 V 100 C; hold also at FF
+Core clock                         941 ps at SS 0.63 V 100 C, hold also at FF
 Clock uncertainty                  28 ps setup, 8 ps hold
 On-chip variation                  5% early and late on cells and nets
 Weight port delay                  375 ps in and out
 Activation, result port delay      470 ps in and out
+Scan port delay, functional mode   470 ps in and out
 Reset input delay                  420 ps
-Scan shift                         100 MHz, every port 3 ns in and out
+Scan shift                         100 MHz, all ports 3 ns in and out
 Starting utilization               54%
 SLVT share                         at most 35% of cells
 Static IR drop                     at most 3% per rail, each SRAM at 5 mW
@@ -50,11 +51,11 @@ table.
 =================== ======================================================================
 Module              Contents
 =================== ======================================================================
-``maunder_gemv``    top: reset pipeline, unit instances, port registers
+``maunder_gemv``    top: reset pipeline and unit instances
 ``weight_unpacker`` weight skid buffer, ``wgt_tready`` register, distribution register
 ``act_buffer``      activation input buffer, write registers, eight ``sram_256x64``,
                     read-data register with bank select
-``act_broadcast``   two register levels from the read-data register to every lane
+``act_broadcast``   two register levels from the read-data register to the lanes
 ``row_lane``        one output row: operand registers, select, multiply, sum, scale,
                     accumulate; ``LANES`` = 8 copies
 ``result_drain``    row-sum buffer and the 64-bit result stream
@@ -111,7 +112,7 @@ The sequencer issues the reads of a GEMV only when its configuration has been
 accepted and its flagged first beat is at the head of the skid buffer. The read
 path then fills for four cycles before that beat leaves. A pause in the weight
 stream between GEMVs therefore never holds the previous GEMV's results, at the
-cost of about five cycles a GEMV.
+cost of four cycles a GEMV.
 
 The next configuration is accepted once the last read of the current GEMV has
 issued. With ``swap`` set, the half given up returns to loading only when its
@@ -124,22 +125,23 @@ still needs.
 
 One register, ``stall_q`` in the sequencer, holds the compute pipeline: the
 read address, the SRAM reads, the read-data register, the broadcast, the
-weight distribution, every lane stage and the drain's input. When it is 0,
-every stage with valid input data advances. When it is 1, no pipeline register
+weight distribution, the lane stages and the drain's input. When it is 0,
+each stage with valid input data advances. When it is 1, no pipeline register
 loads.
 
 ``stall_q`` is computed one cycle ahead. It is set when the next edge would
 pop a weight beat that the skid buffer will not hold, or would complete a row
 block for which the drain has no free entry. The first case uses the skid
 buffer occupancy and ``wgt_tvalid``, the second the drain occupancy and
-``res_tready``. These two inputs are the only ports that reach logic ahead of
-a register.
+``res_tready``. These two inputs and ``act_tvalid``, which sets the
+activation input buffer's occupancy and ``act_tready``, are the only ports
+that reach logic ahead of a register.
 
 Datapath register banks are held by their clock gates and control registers by
 their enables. A bank's clock gate opens only when ``stall_q`` is 0 and the
 data entering the bank is valid. The datapath therefore stops in a stall and
 in a bubble between GEMVs alike. Each SRAM has its own gate, which opens for a
-read only when the pipeline advances and for every write. The macro's output
+read only when the pipeline advances, and for each write. The macro's output
 register therefore holds its word through a stall, and idle macros are not
 clocked.
 
@@ -172,7 +174,7 @@ The block has one clock, ``clk``, and no asynchronous input. The SDC clock is
 named ``clk``. The modes are ``func`` (941 ps) and ``shift`` (scan shift,
 10 ns, ``scan_en`` held at 1 by case analysis).
 
-One tree is built from ``clk``, with wire values of M5 and at most 20 ps of
+One tree is built from ``clk``, with M5 wire parasitics and at most 20 ps of
 skew at the registers. The 67 bank clock gates sit early in it, next to
 their banks. The eight SRAM clock gates are sized up and joined right behind
 the root buffer, so the SRAMs are clocked about 115 ps (SS) and 70 ps (FF)
@@ -195,7 +197,8 @@ the reset pipeline.
 ------------------------
 
 Every flip-flop is a scan flip-flop (``SDFH``, which has only an inverted
-output, so a chain inverts). Eight chains are stitched by location after the
+output, so each stage inverts and a chain inverts its data when its count of
+inverting stages is odd). Eight chains are stitched by location after the
 first global placement. The SRAMs are outside the chains. Clock gates are
 explicit ``clock_gate`` instances, one for each register bank of about 64 to
 256 bits, placed next to their banks, with the test enable on ``scan_en``.
@@ -210,7 +213,7 @@ area). The plan's first estimate of 6,700 um2 of cells, 5,618 um2 of SRAM
 first synthesis has 3,890 um2 of cells once the flip-flops are scanned, and
 about 131 um2 of taps, so the core is
 (3,890 + 131 + 5,618) / 0.54 = 17,850 um2, or 117.2 by 152.3 um at an aspect
-ratio of 1.3. A margin of 2.16 um on every side gives a die of 121.6 by
+ratio of 1.3. A margin of 2.16 um on each side gives a die of 121.6 by
 156.6 um (19,035 um2). The floorplan script repeats this derivation from
 each netlist.
 
@@ -294,10 +297,12 @@ Interface                Outside delay  Left inside
 ``wgt_*``                375 ps         about 500 ps
 ``act_*``, ``res_*``     470 ps         about 400 ps
 ``rst_n``                420 ps         about 450 ps
+``scan_*`` in func       470 ps         about 400 ps
 scan ports in shift      3 ns           about 7 ns
 ======================== ============== ==============
 
 Each port meets a register next to its pin with no logic in between, except
-``wgt_tvalid`` and ``res_tready``, which feed the stall prediction. Port loads
-are 4 fF on the west edge and 10 fF on the east, and every input is driven by
+``wgt_tvalid`` and ``res_tready``, which feed the stall prediction, and
+``act_tvalid``, which sets the activation input buffer's occupancy. Port loads
+are 4 fF on the west edge and 10 fF on the east, and each input is driven by
 ``BUFx4_ASAP7_75t_L``.

@@ -2,7 +2,7 @@
 # picture.tcl    Picture of the layout for the documents
 # ------------------------------------------------------------------------------
 
-# Runs in openroad, which reads the DEF; laypnr draws no picture.
+# Runs in openroad from the DEF, with an offscreen display.
 source [file join [file dirname [info script]] settings.tcl]
 
 read_lef $TECH_LEF

@@ -38,7 +38,7 @@ Figure                               Value
 ==================================== ============================================
 Setup slack, func at SS              +22.0 ps (``lane[0].row.sum_scale_q[2]`` to ``scaled_q[21]``)
 Hold slack, func at FF               +6.7 ps (scan link into ``drain.entry[0].sums_q[30]``)
-Hold buffers                         5,164 (4,308 after the tree, 892 at global route)
+Hold buffers                         5,164 (4,308 of them after the tree)
 Placed cells (fill and taps aside)   27,086, from 19,900 synthesized
 Clock latency and skew at SS         264 ps, 21 ps
 Clock slew at TT                     26.5 ps (limit 60)

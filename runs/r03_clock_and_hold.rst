@@ -77,7 +77,8 @@ what the port budget costs: at FF the two derates on 158 ps of latency, the
 
 The worst drop of VDD lies in the west column beside the south SRAM row, and
 that of VSS in the pin channel of the north-west SRAM pair, both at clock
-buffers. The map of the drop is ``r03_drop_map.png`` (VDD
+buffers. The map of the drop is ``r03_drop_map.png``, drawn by ``make
+drop-map`` (``flow/drop_map.py``) from the sign-off's drop files (VDD
 left, VSS right, north up, blue for no drop and red at the limit of 21 mV,
 tiles of 2 um).
 

@@ -54,7 +54,6 @@ The sign-off passed with nothing pending. Its summary lines are::
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS maunder_gemv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    PASS SLVT share 7.5% within 35%
 
 3. Own checks
 =============

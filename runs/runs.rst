@@ -14,8 +14,8 @@ taps (for r01, that of the scanned netlist).
 Run  Purpose                        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========
 r01  first synthesis, lane count    placement       -15.0     -40.0     n/a        n/a       n/a  3,890
-r02  first sign-off                 sign-off        +22.0     0         +6.7       0         0    4,527
-r03  scan order, delay cells        sign-off        +31.2     0         +8.2       0         0    4,239
+r02  first sign-off                 FAIL (record)   +22.0     0         +6.7       0         0    4,527
+r03  scan order, delay cells        FAIL (record)   +31.2     0         +8.2       0         0    4,239
 r04  clean build, figures recorded  sign-off, PASS  +31.2     0         +8.2       0         0    4,239
 r05  clean clone, RTL freeze        sign-off, PASS  +31.2     0         +8.2       0         0    4,239
 r06  views, release bars            sign-off, PASS  +31.2     0         +8.2       0         0    4,239

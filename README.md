@@ -11,14 +11,15 @@ lanes take 64 nonzeros a cycle. The block is a flat ASAP7 hard macro,
 
 ## Status
 
-The block is signed off: a clean rebuild of commit `ad97aa4` gave SIGNOFF PASS
-with every check of the sign-off passing and nothing pending, and every own
-check passed (run r05). The RTL is frozen at commit `ba22a27`. The die is
-121.554 by 156.600 um (19,035 um2). Acceptance of the views by the chip's
-integration owner is outside this repository and has not taken place.
+The block is signed off. A clean rebuild of commit `61c9422` gave SIGNOFF
+PASS, also against the release bars, with 29 checks passing and nothing
+pending (frozen, antenna, rebuilt, levels and faults had nothing to judge),
+and the project's checks all passed (run r06). The RTL is frozen at commit
+`ba22a27`. The die is 121.554 by 156.600 um (19,035 um2). The chip's
+integration owner has not yet accepted the views.
 
-The targets of the specification against the measured figures are given in
-the following table. Figures are from run r05, a clean rebuild of commit `ad97aa4`.
+The targets of the specification against the measured figures of run r06
+are given in the following table.
 
 | Target | Bar | Measured | Measured by |
 |---|---|---|---|
@@ -30,7 +31,7 @@ the following table. Figures are from run r05, a clean rebuild of commit `ad97aa
 | SLVT share | at most 35% of cells | 7.5% | `make vt-share` |
 | Static IR drop, each SRAM at 5 mW | at most 3% a rail | 1.46% (10.2 mV), estimate | `signoff` ir |
 | Stalled standard-cell power | at most 18% of full load | 6.8% stalled, 6.8% in a bubble | `make stall-power` |
-| Throughput | at least 60 nonzeros a cycle | 63.5 | bench `+test=workload` |
+| Throughput | at least 60 nonzeros a cycle | 63.5 | testbench `+test=workload` |
 | Keep-out | 25 x 25 um, north-east, no cells or M1-M7 routing | empty and blocked | `make check-layout` |
 | Routing layers | signals M1 to M7, grid to M9 | signals M2 to M7 | `signoff` routing |
 | Placed cells | about 50,000 planned, 100,000 ceiling | 23,645 | `signoff` placement |
@@ -38,22 +39,23 @@ the following table. Figures are from run r05, a clean rebuild of commit `ad97aa
 
 ## Build and test
 
-The installed sign-off command `signoff` is required: it is the project's
+The installed sign-off command `signoff` is required. It is the project's
 sign-off, and only its SIGNOFF PASS counts as signed off. Synthesis, layout,
 simulation and equivalence run on the tools listed in [tools/](tools/README.rst),
 which also gives their versions and the step that each tool runs. Layout
-scripts are OpenROAD Tcl, and pictures use OpenROAD and KLayout.
+scripts are OpenROAD Tcl. The picture is drawn by OpenROAD and the GDS is
+merged by KLayout.
 
 The test command, which CI runs:
 
     make ci
 
-It runs `signoff` on the sources, bench, coverage and mutants, the flow
+It runs `signoff` on the sources, testbench, coverage and mutants, the flow
 through global placement with its checks and the proof that its netlist
 equals the RTL, the early sign-off of the placed layout, the floorplan and
 scan check and its planted faults, and the four-state reset simulation.
 
-Other targets:
+The other targets are listed in the following table.
 
 | Target | Result |
 |---|---|
@@ -61,7 +63,8 @@ Other targets:
 | `make gds`, `make picture` | the merged GDS and the layout picture |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC for integration |
 | `make checks` | scan shift, four-state, threshold share and stalled power |
-| `make signoff` | everything from a clean checkout, then the whole sign-off and the own checks |
+| `make bench-sim` | the twelve testbench runs in the team's simulator |
+| `make signoff` | everything from a clean checkout, then the whole sign-off, the project's checks and the views |
 
 `build/` may be a link to a cache folder. Each stage reruns only when the
 content of its inputs changes.
@@ -76,6 +79,8 @@ content of its inputs changes.
 
 ## Repository
 
+The folders of the repository are listed in the following table.
+
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
@@ -84,9 +89,9 @@ content of its inputs changes.
 | `constraints/` | SDC by mode |
 | `flow/` | layout scripts, one per stage |
 | `tools/` | tool command lines and synthesis script |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's checks |
 | `signoff/` | sign-off configuration, locked limits, bump feed points |
-| `tests/cases/` | bad inputs that the own checks must fail on |
+| `tests/cases/` | bad inputs that the project's checks must fail on |
 | `runs/` | run table and records |
 
 ## Open items
@@ -99,14 +104,15 @@ content of its inputs changes.
   layout checks take the macro as a black box.
 - Each sign-off run checks 42 of the die's 208 DRC windows. Three further
   draws were clean, and the other windows have not been checked.
-- The sign-off's own draw of mutants is caught in full. In other draws
-  (`--seed 1` to `7`) four mutants survive the bench: an SRAM clock gate
-  enable stuck at 1, the reset value of the SRAM write valid, the reset term
-  of the configuration handshake stuck inactive, and bit 0 of the drain's
-  reserved-entry count stuck at 0. By reasoning, not by proof, the first
-  changes only power, the second rewrites the word last written, the third
-  accepts a configuration that the reset then clears, and the fourth
-  differs only at a count of three, which the stall never lets the drain
-  reach. They stand as listed weaknesses.
+- The sign-off's draw of mutants is caught in full. Four mutants of other
+  draws survive, and no test reaches them. By reasoning, and not by proof,
+  none can be seen at the ports (run r06).
+- The reference model and the testbench were written from the specification
+  at the same time as the RTL, without reference to it, and were committed
+  after it.
+- The resets are tested from a random start state only by the sign-off's
+  gate-level runs, which start every run of the testbench from three random
+  states and from all ones.
+- No ECO was needed, so the flow has no ECO stage.
 - `scan_out` is undefined in functional mode once the chains are stitched,
   because most chains end on datapath flip-flops without reset.
