@@ -10,7 +10,7 @@ round of three independent readings: ordinary operation; limits, errors and
 mode changes; and budgets. A second reading of the plan added three cases
 (R1 to R3). Each finding gives the failing case, its severity, the fix now in
 the specification or the reason for none, and the test or run that covers it.
-Bench runs are named by their plusargs.
+Testbench runs are named by their plusargs.
 
 2. First round
 ==============

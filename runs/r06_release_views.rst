@@ -136,7 +136,8 @@ or, after power-up, a word that the specification leaves unknown. The third
 accepts a configuration while the reset is asserted, which the reset of the
 sequencer then clears. The fourth undercounts the drain's entries only while
 a second row block is being written, and row blocks end at least eight
-cycles apart. These draws were not repeated on the final testbench.
+cycles apart. Draws 1, 4 and 5 were run again on the final testbench and
+left the same four survivors.
 
 5. What went unchecked
 ======================
