@@ -14,7 +14,9 @@ CHECK_TIMEOUT := 900
 run_simulation = timeout $(CHECK_TIMEOUT) poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
     -nospecify -f $(1) $(foreach top,$(2),--top $(top)) $(3) > $(4) 2>&1
 
-# ---- OpenROAD scripts ---------------------------------------------------------
+# ---- Layout scripts -----------------------------------------------------------
 
-# $(1) script, $(2) log file; the scripts read their files from the environment
-run_openroad = timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(1) > $(2) 2>&1
+# $(1) script, $(2) log file; the scripts read their files from the environment.
+# openroad stands in where laypnr was seen to fail (README.rst).
+run_layout_script = timeout $(CHECK_TIMEOUT) laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit $(1) > $(2) 2>&1
+run_openroad      = timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(1) > $(2) 2>&1
