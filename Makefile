@@ -154,6 +154,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) -D results=$(RESULTS_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks check-layout views || status=1; \
+	$(MAKE) check-layout LAYOUT_CHECK_DEF=$(RESULTS_DIR)/6_final.def || status=1; \
 	exit $$status
 
 .PHONY: signoff
@@ -197,16 +198,24 @@ equivalence: $(STAMP_DIR)/equivalence.pass
 
 # ---- Layout check -------------------------------------------------------------
 
-check-layout: $(RESULTS_DIR)/3_4_place.def
-	FLOORPLAN_DEF=$(RESULTS_DIR)/2_5_pdn.def PLACED_DEF=$(RESULTS_DIR)/3_4_place.def \
+# The placed layout in CI; make signoff also checks the routed one, whose
+# wires the routing-layer and keep-out checks then see.
+LAYOUT_CHECK_DEF ?= $(RESULTS_DIR)/3_4_place.def
+
+check-layout: $(LAYOUT_CHECK_DEF)
+	FLOORPLAN_DEF=$(RESULTS_DIR)/2_5_pdn.def PLACED_DEF=$(LAYOUT_CHECK_DEF) \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/check_layout.tcl
 
-# The check must fail on a placed layout with a known fault in each of its
-# checks, and name every one.
-check-layout-cases: $(RESULTS_DIR)/3_4_place.def
-	PLACED_DEF=$< FAULTY_DEF=$(RESULTS_DIR)/faulty_place.def \
-	    openroad -no_init -no_splash -threads 1 -exit tests/cases/layout_faults.tcl > $(LOG_DIR)/layout_faults.log 2>&1
-	FLOORPLAN_DEF=$(RESULTS_DIR)/2_5_pdn.def PLACED_DEF=$(RESULTS_DIR)/faulty_place.def \
+# The check must fail on a floorplan and a placed layout with a known fault
+# for each of its checks, and name every one.
+check-layout-cases: $(RESULTS_DIR)/2_5_pdn.def $(RESULTS_DIR)/3_4_place.def
+	FLOORPLAN_DEF=$(RESULTS_DIR)/2_5_pdn.def FAULTY_DEF=$(RESULTS_DIR)/faulty_floorplan.def \
+	    $(call run_layout_script,tests/cases/floorplan_fault.tcl,$(LOG_DIR)/floorplan_fault.log) \
+	    || { tail -5 $(LOG_DIR)/floorplan_fault.log; exit 1; }
+	PLACED_DEF=$(RESULTS_DIR)/3_4_place.def FAULTY_DEF=$(RESULTS_DIR)/faulty_place.def \
+	    $(call run_layout_script,tests/cases/layout_faults.tcl,$(LOG_DIR)/layout_faults.log) \
+	    || { tail -5 $(LOG_DIR)/layout_faults.log; exit 1; }
+	FLOORPLAN_DEF=$(RESULTS_DIR)/faulty_floorplan.def PLACED_DEF=$(RESULTS_DIR)/faulty_place.def \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/check_layout.tcl > $(LOG_DIR)/layout_faults_check.log 2>&1 \
 	    && { echo "layout check passed a faulty layout"; exit 1; } || true
 	@grep -E '^\S.* (PASS|FAIL) ' $(LOG_DIR)/layout_faults_check.log
@@ -238,8 +247,8 @@ VIEW_INPUTS = flow/views.tcl $(SETTINGS) $(RESULTS_DIR)/6_final.odb $(RESULTS_DI
 
 views: $(VIEW_FILES)
 	@echo "view check"
-	VIEW=check VIEWS_DIR=$(VIEWS_DIR) openroad -no_init -no_splash -exit flow/views.tcl \
-	    > $(VIEWS_WORK)/check.log 2>&1 || { tail -5 $(VIEWS_WORK)/check.log; grep -hs '^FAIL' $(VIEWS_WORK)/view_check.rpt; exit 1; }
+	VIEW=check VIEWS_DIR=$(VIEWS_DIR) $(call run_layout_script,flow/views.tcl,$(VIEWS_WORK)/check.log) \
+	    || { tail -5 $(VIEWS_WORK)/check.log; grep -hs '^FAIL' $(VIEWS_WORK)/view_check.rpt; exit 1; }
 	@sed '/failures$$/q' $(VIEWS_WORK)/view_check.rpt
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/6_final.gds

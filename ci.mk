@@ -7,7 +7,7 @@ CI_CORES := 8
 
 # Each step prints one line PASS or FAIL and the run ends with a count, so a
 # failing step never hides behind a later one.
-CI_STEPS := function flow early layout layout-cases four-state four-state-case
+CI_STEPS := function bench-sim bench-sim-case flow early layout layout-cases four-state four-state-case
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -27,6 +27,11 @@ ci:
 ci-function:
 	signoff run signoff/$(DESIGN).toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
+# ---- Testbench in the team's simulator ----------------------------------------
+
+ci-bench-sim: bench-sim
+ci-bench-sim-case: bench-sim-case
+
 # ---- Constraints and taps on the placed layout --------------------------------
 
 ci-early: $(RESULTS_DIR)/3_2_scan.def
@@ -42,4 +47,4 @@ ci-layout-cases: check-layout-cases
 ci-four-state: four-state-rtl four-state-synth
 ci-four-state-case: four-state-case
 
-.PHONY: ci ci-function ci-early ci-layout ci-layout-cases ci-four-state ci-four-state-case
+.PHONY: ci ci-function ci-bench-sim ci-bench-sim-case ci-early ci-layout ci-layout-cases ci-four-state ci-four-state-case

@@ -42,9 +42,11 @@ if {$VIEW in {SS FF}} {
 # Runs in openroad, from the DEF. The layout tool's timer passes the clock
 # through a clock gate whose test enable is held at 1, so in shift mode it may
 # refer the port delays to a gated register, which OpenSTA leaves unclocked,
-# and every port path is then lost. The file is written as the flow times the
-# block, both corners loaded and with the port drivers, and needs neither the
-# sources nor the port budget procedure.
+# and every port path is then lost. In functional mode its mean clock arrival
+# at FF is 5 ps later than OpenSTA's, and the ports take another reference
+# register. The file is written as the flow times the block, both corners
+# loaded and with the port drivers, and needs neither the sources nor the
+# port budget procedure.
 if {$VIEW in {func shift}} {
     read_lef $TECH_LEF
     foreach lef $SC_LEFS { read_lef $lef }
@@ -122,9 +124,9 @@ if {$VIEW eq "abstract"} {
 
 # ---- Check --------------------------------------------------------------------
 
-# Runs in openroad. The netlist's ports are the reference for the LEF and both
-# timing models. The models are then linked in a design of one instance, and
-# every clock-to-output must be shorter at FF than at SS.
+# The netlist's ports are the reference for the LEF and both timing models.
+# The models are then linked in a design of one instance, and every
+# clock-to-output must be shorter at FF than at SS.
 if {$VIEW eq "check"} {
     set failures {}
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# checks.mk    Scan, reset, threshold and stalled-power checks
+# checks.mk    Scan, reset, threshold, power and bench checks
 # ------------------------------------------------------------------------------
 
 include tools/sim.mk
@@ -13,8 +13,8 @@ FINAL_SPEF   := $(RESULTS_DIR)/6_final.spef
 # $(1) log file, $(2) name of a FIGURE line of the bench
 figure = awk '$$1 == "FIGURE" && $$2 == "$(2)" { print $$3; exit }' $(1)
 
-checks: scan-shift four-state vt-share stall-power
-checks-cases: scan-shift-case four-state-case vt-share-case stall-power-case
+checks: scan-shift four-state vt-share stall-power bench-sim
+checks-cases: scan-shift-case four-state-case vt-share-case stall-power-case bench-sim-case
 
 .PHONY: checks checks-cases
 
@@ -39,7 +39,7 @@ SCAN_NETLIST := $(SCAN_DIR)/$(DESIGN).v
 $(SCAN_NETLIST) $(SCAN_DIR)/chains.f &: $(FINAL_DEF) scripts/scan_shift.tcl flow/settings.tcl
 	@mkdir -p $(SCAN_DIR)
 	LAYOUT_DEF=$< NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_DIR)/chains.f \
-	    $(call run_openroad,scripts/scan_shift.tcl,$(SCAN_DIR)/trace.log) || { tail -12 $(SCAN_DIR)/trace.log; exit 1; }
+	    $(call run_layout_script,scripts/scan_shift.tcl,$(SCAN_DIR)/trace.log) || { tail -12 $(SCAN_DIR)/trace.log; exit 1; }
 	@grep '^chain' $(SCAN_DIR)/trace.log
 
 # Every chain at once, from unknown flip-flops and unknown functional inputs
@@ -58,10 +58,10 @@ SCAN_BROKEN := $(SCAN_DIR)/broken
 scan-shift-case: $(FINAL_DEF) $(SCAN_DIR)/chains.f $(CELL_MODELS)
 	@mkdir -p $(SCAN_BROKEN)
 	LAYOUT_DEF=$< BROKEN_DEF=$(SCAN_BROKEN)/6_final.def \
-	    $(call run_openroad,tests/cases/scan_shift_broken.tcl,$(SCAN_BROKEN)/case.log) || { tail -12 $(SCAN_BROKEN)/case.log; exit 1; }
+	    $(call run_layout_script,tests/cases/scan_shift_broken.tcl,$(SCAN_BROKEN)/case.log) || { tail -12 $(SCAN_BROKEN)/case.log; exit 1; }
 	@grep 'bypasses' $(SCAN_BROKEN)/case.log
 	LAYOUT_DEF=$(SCAN_BROKEN)/6_final.def NETLIST=$(SCAN_BROKEN)/$(DESIGN).v CHAINS=$(SCAN_BROKEN)/chains.f \
-	    $(call run_openroad,scripts/scan_shift.tcl,$(SCAN_BROKEN)/trace.log) \
+	    $(call run_layout_script,scripts/scan_shift.tcl,$(SCAN_BROKEN)/trace.log) \
 	    && { echo "the chain trace passed a broken chain"; exit 1; } || true
 	@grep -q '^scan chain fault' $(SCAN_BROKEN)/trace.log || { tail -12 $(SCAN_BROKEN)/trace.log; exit 1; }
 	@grep '^scan chain fault' $(SCAN_BROKEN)/trace.log
@@ -123,14 +123,14 @@ VT_DIR := build/checks_vt
 
 vt-share: $(FINAL_DEF) scripts/vt_share.tcl
 	@mkdir -p $(VT_DIR)
-	LAYOUT_DEF=$< $(call run_openroad,scripts/vt_share.tcl,$(VT_DIR)/vt_share.log) \
+	LAYOUT_DEF=$< $(call run_layout_script,scripts/vt_share.tcl,$(VT_DIR)/vt_share.log) \
 	    || { tail -8 $(VT_DIR)/vt_share.log; exit 1; }
 	@grep -E '^(SLVT|LVT|RVT|all|slvt_share_pct|PASS)' $(VT_DIR)/vt_share.log
 
 vt-share-case: $(FINAL_DEF) scripts/vt_share.tcl tests/cases/vt_share_slvt.tcl
 	@mkdir -p $(VT_DIR)
 	tclsh tests/cases/vt_share_slvt.tcl $< $(VT_DIR)/slvt.def
-	LAYOUT_DEF=$(VT_DIR)/slvt.def $(call run_openroad,scripts/vt_share.tcl,$(VT_DIR)/slvt.log) \
+	LAYOUT_DEF=$(VT_DIR)/slvt.def $(call run_layout_script,scripts/vt_share.tcl,$(VT_DIR)/slvt.log) \
 	    && { echo "the threshold check passed a layout of mostly SLVT"; exit 1; } || true
 	@grep '^FAIL SLVT share' $(VT_DIR)/slvt.log || { tail -8 $(VT_DIR)/slvt.log; exit 1; }
 	@echo "threshold check failed on the SLVT layout, as it must"
@@ -196,3 +196,51 @@ stall-power-case: $(POWER_DIR)/workload.power $(POWER_DIR)/bubble.power $(POWER_
 
 .PHONY: stall-power stall-power-case
 .PRECIOUS: $(POWER_DIR)/%.log $(POWER_DIR)/%.vcd $(POWER_DIR)/%.power
+
+# ---- Bench in the simulator ---------------------------------------------------
+
+# Every run of the bench on the RTL, in four states, with the models of the
+# SRAM and of the kit's clock gate. A run passes when the simulator ends
+# without error and the bench's last line is BENCH PASS.
+BENCH_DIR  := build/checks_bench
+bench_runs := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+# $(1) folder, $(2) RTL files
+define bench_sim
+{ mkdir -p $(1) && printf '%s\n' scripts/kit_icg_model.sv $(2) $(BENCH_FILES) > $(1)/files.f; \
+  start=$$(date +%s.%N); runs=0; failed=0; \
+  while read -r plusargs; do \
+      name=$$(echo "$$plusargs" | sed 's/+test=//; s/[+= ]\+/_/g'); \
+      runs=$$((runs + 1)); \
+      if $(call run_simulation,$(1)/files.f,maunder_gemv_tb,$$plusargs,$(1)/$$name.log) \
+          && tail -1 $(1)/$$name.log | grep -qx 'BENCH PASS'; then \
+          echo "PASS $$plusargs"; \
+      else \
+          echo "FAIL $$plusargs ($(1)/$$name.log ends: $$(tail -1 $(1)/$$name.log))"; failed=$$((failed + 1)); \
+      fi; \
+  done < <($(bench_runs)); \
+  awk -v runs=$$runs -v failed=$$failed -v start=$$start -v end=$$(date +%s.%N) \
+      'BEGIN { printf "%d of %d bench runs passed in %.1f s\n", runs - failed, runs, end - start }'; \
+  test $$runs -gt 0 -a $$failed -eq 0; }
+endef
+
+# A run that hangs is cut off after a minute and fails.
+bench-sim bench-sim-case: CHECK_TIMEOUT := 60
+
+bench-sim: $(RTL_FILES) $(BENCH_FILES) scripts/kit_icg_model.sv design.json
+	@$(call bench_sim,$(BENCH_DIR)/rtl,$(RTL_FILES))
+
+# The RTL with one reset taken out must fail.
+BENCH_LOST_RESET := $(BENCH_DIR)/lost_reset
+
+bench-sim-case: $(RTL_FILES) $(BENCH_FILES) scripts/kit_icg_model.sv design.json tests/cases/four_state_lost_reset.patch
+	rm -rf $(BENCH_LOST_RESET) && mkdir -p $(BENCH_LOST_RESET)/rtl
+	cp $(RTL_FILES) $(BENCH_LOST_RESET)/rtl/
+	patch -s -d $(BENCH_LOST_RESET) -p1 < tests/cases/four_state_lost_reset.patch
+	@$(call bench_sim,$(BENCH_LOST_RESET),$(addprefix $(BENCH_LOST_RESET)/,$(RTL_FILES))) > $(BENCH_LOST_RESET)/runs.log \
+	    && { cat $(BENCH_LOST_RESET)/runs.log; echo "the bench passed a lost reset"; exit 1; } || true
+	@cat $(BENCH_LOST_RESET)/runs.log
+	@grep -q '^FAIL' $(BENCH_LOST_RESET)/runs.log || { echo "the bench ran no test"; exit 1; }
+	@echo "the bench failed on the lost reset, as it must"
+
+.PHONY: bench-sim bench-sim-case

@@ -50,7 +50,8 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff` on the sources, testbench, coverage and mutants, the flow
+It runs `signoff` on the sources, testbench, coverage and mutants, the
+twelve testbench runs in the team's simulator, the flow
 through global placement with its checks and the proof that its netlist
 equals the RTL, the early sign-off of the placed layout, the floorplan and
 scan check and its planted faults, and the four-state reset simulation.
@@ -62,7 +63,7 @@ The other targets are listed in the following table.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow up to that stage, in `build/maunder_gemv/` |
 | `make gds`, `make picture` | the merged GDS and the layout picture |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC for integration |
-| `make checks` | scan shift, four-state, threshold share and stalled power |
+| `make checks` | scan shift, four-state, threshold share, stalled power and `bench-sim` |
 | `make bench-sim` | the twelve testbench runs in the team's simulator |
 | `make signoff` | everything from a clean checkout, then the whole sign-off, the project's checks and the views |
 
