@@ -19,4 +19,5 @@ r03  scan order, delay cells        FAIL (record)   +31.2     0         +8.2    
 r04  clean build, figures recorded  sign-off, PASS  +31.2     0         +8.2       0         0    4,239
 r05  clean clone, RTL freeze        sign-off, PASS  +31.2     0         +8.2       0         0    4,239
 r06  views, release bars            sign-off, PASS  +31.2     0         +8.2       0         0    4,239
+r07  final rebuild, release bars    sign-off, PASS  +31.2     0         +8.2       0         0    4,239
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========

@@ -11,14 +11,14 @@ lanes take 64 nonzeros a cycle. The block is a flat ASAP7 hard macro,
 
 ## Status
 
-The block is signed off. A clean rebuild of commit `61c9422` gave SIGNOFF
+The block is signed off. A clean rebuild of commit `cdd645e` gave SIGNOFF
 PASS, also against the release bars, with 29 checks passing and nothing
 pending (frozen, antenna, rebuilt, levels and faults had nothing to judge),
-and the project's checks all passed (run r06). The RTL is frozen at commit
+and the project's checks all passed (run r07). The RTL is frozen at commit
 `ba22a27`. The die is 121.554 by 156.600 um (19,035 um2). The chip's
 integration owner has not yet accepted the views.
 
-The targets of the specification against the measured figures of run r06
+The targets of the specification against the measured figures of run r07
 are given in the following table.
 
 | Target | Bar | Measured | Measured by |
@@ -103,8 +103,9 @@ The folders of the repository are listed in the following table.
 - The SRAM has a typical timing view and no layout in the kit. Every figure
   on an SRAM path, and the SRAMs' power and drop, is an estimate, and the
   layout checks take the macro as a black box.
-- Each sign-off run checks 42 of the die's 208 DRC windows. Three further
-  draws were clean, and the other windows have not been checked.
+- Each sign-off run checks 42 of the die's 208 DRC windows. Eleven further
+  draws were clean (runs r04 and r07), and windows that no draw reached
+  have not been checked.
 - The sign-off's draw of mutants is caught in full. Four mutants of other
   draws survive, and no test reaches them. By reasoning, and not by proof,
   none can be seen at the ports (run r06).
