@@ -2,7 +2,7 @@
 # check_layout.tcl    Floorplan and scan targets held against a layout
 # ------------------------------------------------------------------------------
 
-# FLOORPLAN_DEF=... PLACED_DEF=... openroad -exit scripts/check_layout.tcl
+# Layouts named by the environment
 set floorplan_def $::env(FLOORPLAN_DEF)
 set placed_def    $::env(PLACED_DEF)
 source [file join [file dirname [info script]] .. flow settings.tcl]

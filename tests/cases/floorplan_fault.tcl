@@ -2,7 +2,7 @@
 # floorplan_fault.tcl    Floorplan of a netlist that lost cells
 # ------------------------------------------------------------------------------
 
-# FLOORPLAN_DEF=... FAULTY_DEF=... openroad -exit tests/cases/floorplan_fault.tcl
+# Layouts named by the environment
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 read_lef $TECH_LEF
 foreach lef $SC_LEFS { read_lef $lef }

@@ -2,7 +2,7 @@
 # layout_faults.tcl    Placed layout with one fault per layout check
 # ------------------------------------------------------------------------------
 
-# PLACED_DEF=... FAULTY_DEF=... openroad -exit tests/cases/layout_faults.tcl
+# Layouts named by the environment
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 read_lef $TECH_LEF
 foreach lef $SC_LEFS { read_lef $lef }
