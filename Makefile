@@ -40,10 +40,12 @@ place:     $(RESULTS_DIR)/3_4_place.odb
 	@head -3 $(RESULTS_DIR)/reports/3_4_place.rpt
 cts:       $(RESULTS_DIR)/4_cts.odb
 route:     $(RESULTS_DIR)/5_route.odb
+eco:       $(RESULTS_DIR)/5_2_eco.odb
+	@sed -n '/^Timing/,$$p' $(RESULTS_DIR)/reports/5_2_eco.rpt
 final:     $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
 gds:       $(RESULTS_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place cts route final gds
+.PHONY: all synth floorplan place cts route eco final gds
 
 # ---- Stamps -------------------------------------------------------------------
 
@@ -69,7 +71,12 @@ $(RESULTS_DIR)/1_synth.v: $(STAMP_DIR)/synth.sha
 
 # ---- Layout stages ------------------------------------------------------------
 
-# stage script, checkpoint read, checkpoint written
+# The ECO stage applies the change list named by ECO_CHANGES, if any, and
+# repairs timing only where the routed layout breaks it.
+ECO_CHANGES ?=
+export ECO_CHANGES
+
+# stage script, checkpoint read, checkpoint written, further inputs
 define layout_stage
 INPUTS_$(3) := flow/$(1).tcl $(SETTINGS) $(SDC_FILES) $(RESULTS_DIR)/$(2) $(4)
 $(RESULTS_DIR)/$(3).odb $(RESULTS_DIR)/$(3).def &: $(STAMP_DIR)/$(3).sha
@@ -88,7 +95,8 @@ $(eval $(call layout_stage,resize,3_2_scan.odb,3_3_resize))
 $(eval $(call layout_stage,detail_place,3_3_resize.odb,3_4_place))
 $(eval $(call layout_stage,cts,3_4_place.odb,4_cts))
 $(eval $(call layout_stage,route,4_cts.odb,5_route))
-$(eval $(call layout_stage,final,5_route.odb,6_final,flow/clock_report.tcl))
+$(eval $(call layout_stage,eco,5_route.odb,5_2_eco,$(ECO_CHANGES)))
+$(eval $(call layout_stage,final,5_2_eco.odb,6_final,flow/clock_report.tcl))
 
 $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef: $(RESULTS_DIR)/6_final.odb
 
