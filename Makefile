@@ -234,6 +234,27 @@ check-layout-cases: $(RESULTS_DIR)/2_5_pdn.def $(RESULTS_DIR)/3_4_place.def
 
 .PHONY: ci-flow equivalence check-layout check-layout-cases
 
+# ---- ECO change list ----------------------------------------------------------
+
+# The ECO stage must refuse a change list that names an unknown instance. It
+# runs in a folder of its own, on links to the routed layout, and must leave
+# no layout there.
+ECO_CASE_DIR := $(RESULTS_DIR)/eco_case
+
+eco-case: $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def
+	@mkdir -p $(ECO_CASE_DIR)
+	@rm -f $(ECO_CASE_DIR)/5_2_eco.odb $(ECO_CASE_DIR)/5_2_eco.def
+	ln -sf $(abspath $^) $(ECO_CASE_DIR)/
+	RESULTS_DIR=$(ECO_CASE_DIR) ECO_CHANGES=tests/cases/eco_bad_change.txt \
+	    $(call run_layout_script,flow/eco.tcl,$(ECO_CASE_DIR)/eco.log) \
+	    && { echo "the ECO stage took a change list with an unknown instance"; exit 1; } || true
+	@grep -q 'unknown instance spare_c0_inv_1' $(ECO_CASE_DIR)/eco.log || { tail -5 $(ECO_CASE_DIR)/eco.log; exit 1; }
+	@grep -h '^Error' $(ECO_CASE_DIR)/eco.log
+	@test ! -e $(ECO_CASE_DIR)/5_2_eco.odb || { echo "the refused change list left a layout"; exit 1; }
+	@echo "the ECO stage refused the unknown instance, as it must"
+
+.PHONY: eco-case
+
 clean:
 	rm -rf $(RESULTS_DIR)
 
