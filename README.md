@@ -60,7 +60,8 @@ The other targets are listed in the following table.
 
 | Target | Result |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow up to that stage, in `build/maunder_gemv/` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow up to that stage, in `build/maunder_gemv/` |
+| `make eco-case` | the ECO stage on a change list with an unknown instance, which it must refuse |
 | `make gds`, `make picture` | the merged GDS and the layout picture |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC for integration |
 | `make checks` | scan shift, four-state, threshold share, stalled power and `bench-sim` |
@@ -69,6 +70,25 @@ The other targets are listed in the following table.
 
 `build/` may be a link to a cache folder. Each stage reruns only when the
 content of its inputs changes.
+
+The ECO stage between routing and filler times the routed layout on
+extracted wires at SS and FF. It repairs setup at SS, hold at FF, or slew and
+load at either corner only where one of them fails, and then routes only the
+nets that changed. Its findings and every change are written to
+`reports/5_2_eco.rpt`. A metal-only change of the netlist is given as
+`make final ECO_CHANGES=FILE`, with one change a line, as listed in the
+following table. `#` starts a comment.
+
+| Line | Change |
+|---|---|
+| `net NAME` | a new net |
+| `connect INST PIN NET` | the pin leaves its net, if any, for NET |
+| `disconnect INST PIN` | the pin leaves its net |
+
+Only existing cells, spares included, are reconnected. The stage refuses a
+line that it does not understand or that names an unknown instance, pin or
+net. It also refuses a change that would need a new cell: an input
+left open, a net with loads and no driver, or a net with two drivers.
 
 ## Documents
 
@@ -115,6 +135,7 @@ The folders of the repository are listed in the following table.
 - The resets are tested from a random start state only by the sign-off's
   gate-level runs, which start every run of the testbench from three random
   states and from all ones.
-- No ECO was needed, so the flow has no ECO stage.
+- No ECO was needed. On the signed-off layout the ECO stage finds no
+  violation and writes the routed layout through unchanged.
 - `scan_out` is undefined in functional mode once the chains are stitched,
   because most chains end on datapath flip-flops without reset.
