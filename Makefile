@@ -36,8 +36,8 @@ all: place
 
 synth:     $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_5_pdn.odb
-place:     $(RESULTS_DIR)/3_4_place.odb
-	@head -3 $(RESULTS_DIR)/reports/3_4_place.rpt
+place:     $(RESULTS_DIR)/3_5_place.odb
+	@head -3 $(RESULTS_DIR)/reports/3_5_place.rpt
 cts:       $(RESULTS_DIR)/4_cts.odb
 route:     $(RESULTS_DIR)/5_route.odb
 final:     $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
@@ -84,9 +84,10 @@ $(eval $(call layout_stage,taps,2_3_pins.odb,2_4_taps))
 $(eval $(call layout_stage,pdn,2_4_taps.odb,2_5_pdn))
 $(eval $(call layout_stage,global_place,2_5_pdn.odb,3_1_global_place))
 $(eval $(call layout_stage,scan_stitch,3_1_global_place.odb,3_2_scan))
-$(eval $(call layout_stage,resize,3_2_scan.odb,3_3_resize))
-$(eval $(call layout_stage,detail_place,3_3_resize.odb,3_4_place))
-$(eval $(call layout_stage,cts,3_4_place.odb,4_cts))
+$(eval $(call layout_stage,spares,3_2_scan.odb,3_3_spares))
+$(eval $(call layout_stage,resize,3_3_spares.odb,3_4_resize))
+$(eval $(call layout_stage,detail_place,3_4_resize.odb,3_5_place))
+$(eval $(call layout_stage,cts,3_5_place.odb,4_cts))
 $(eval $(call layout_stage,route,4_cts.odb,5_route))
 $(eval $(call layout_stage,final,5_route.odb,6_final,flow/clock_report.tcl))
 
@@ -200,7 +201,7 @@ equivalence: $(STAMP_DIR)/equivalence.pass
 
 # The placed layout in CI; make signoff also checks the routed one, whose
 # wires the routing-layer and keep-out checks then see.
-LAYOUT_CHECK_DEF ?= $(RESULTS_DIR)/3_4_place.def
+LAYOUT_CHECK_DEF ?= $(RESULTS_DIR)/3_5_place.def
 
 check-layout: $(LAYOUT_CHECK_DEF)
 	FLOORPLAN_DEF=$(RESULTS_DIR)/2_5_pdn.def PLACED_DEF=$(LAYOUT_CHECK_DEF) \
@@ -208,11 +209,11 @@ check-layout: $(LAYOUT_CHECK_DEF)
 
 # The check must fail on a floorplan and a placed layout with a known fault
 # for each of its checks, and name every one.
-check-layout-cases: $(RESULTS_DIR)/2_5_pdn.def $(RESULTS_DIR)/3_4_place.def
+check-layout-cases: $(RESULTS_DIR)/2_5_pdn.def $(RESULTS_DIR)/3_5_place.def
 	FLOORPLAN_DEF=$(RESULTS_DIR)/2_5_pdn.def FAULTY_DEF=$(RESULTS_DIR)/faulty_floorplan.def \
 	    $(call run_layout_script,tests/cases/floorplan_fault.tcl,$(LOG_DIR)/floorplan_fault.log) \
 	    || { tail -5 $(LOG_DIR)/floorplan_fault.log; exit 1; }
-	PLACED_DEF=$(RESULTS_DIR)/3_4_place.def FAULTY_DEF=$(RESULTS_DIR)/faulty_place.def \
+	PLACED_DEF=$(RESULTS_DIR)/3_5_place.def FAULTY_DEF=$(RESULTS_DIR)/faulty_place.def \
 	    $(call run_layout_script,tests/cases/layout_faults.tcl,$(LOG_DIR)/layout_faults.log) \
 	    || { tail -5 $(LOG_DIR)/layout_faults.log; exit 1; }
 	FLOORPLAN_DEF=$(RESULTS_DIR)/faulty_floorplan.def PLACED_DEF=$(RESULTS_DIR)/faulty_place.def \

@@ -28,6 +28,7 @@ set gate_pins     {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
+        if {[is_spare $inst]} continue
         lappend register_pins [$inst getName] [get_pins [$inst getName]/CLK]
     } elseif {$master eq $MACRO_MASTER} {
         lappend sram_pins [sram_number [$inst getName]] [get_pins [$inst getName]/clk]

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 read_kit $PLACE_CORNERS
-read_stage 3_3_resize
+read_stage 3_4_resize
 read_timing
 
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
@@ -14,19 +14,19 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-write_stage 3_4_place
+write_stage 3_5_place
 
 # ---- Reports ------------------------------------------------------------------
 
 estimate_parasitics -placement
-set report $REPORTS_DIR/3_4_place.rpt
+set report $REPORTS_DIR/3_5_place.rpt
 report_wns -digits 1                   > $report
 report_tns -digits 1                   >> $report
 report_worst_slack -min -digits 1      >> $report
 report_design_area                     >> $report
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -format summary                    >> $report
-report_checks -path_delay max -digits 1 > $REPORTS_DIR/3_4_place_paths.rpt
+report_checks -path_delay max -digits 1 > $REPORTS_DIR/3_5_place_paths.rpt
 
 set block [ord::get_db_block]
 set counts {cells 0 SLVT 0 LVT 0 RVT 0 taps 0}

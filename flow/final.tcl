@@ -33,6 +33,27 @@ if {$used != $sites} { error "[expr {$sites - $used}] sites of the rows are empt
 
 write_stage 6_final
 
+# ---- Spare cells --------------------------------------------------------------
+
+# Every cell that the spares stage placed, with its place, and whether it is
+# still spare or an ECO has put it to use.
+set dbu [$block getDbUnitsPerMicron]
+set spares 0
+set report [open $REPORTS_DIR/6_final_spares.rpt w]
+puts $report [format "%-22s %-22s %9s %9s %-3s %s" instance cell x y orient state]
+foreach name [lsort [lmap inst [$block getInsts] { $inst getName }]] {
+    if {![string match spare_c* $name]} continue
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set cell [[$inst getMaster] getName]
+    set state [expr {[string match TIE* $cell] ? "tie" : [is_spare $inst] ? "spare" : "in use"}]
+    if {$state eq "spare"} { incr spares }
+    puts $report [format "%-22s %-22s %9.3f %9.3f %-3s %s" $name $cell \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] $state]
+}
+puts $report "$spares spare gates"
+close $report
+
 # ---- Netlist ------------------------------------------------------------------
 
 set physical [list $TAP_CELL {*}$FILL_CELLS]

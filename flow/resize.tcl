@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 read_kit $PLACE_CORNERS
-read_stage 3_2_scan
+read_stage 3_3_spares
 read_timing
 
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
@@ -14,4 +14,4 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
-write_stage 3_3_resize
+write_stage 3_4_resize

@@ -160,6 +160,41 @@ set SCAN_CHAINS     8
 set SCAN_GROUP_TILE 10.0
 set SCAN_STRIP      2.16
 
+# ---- Spare cells --------------------------------------------------------------
+
+# Clusters by region of the floorplan, and the cells of one cluster as kind,
+# cell and copies. Each cluster also holds a tie cell.
+set SPARE_CLUSTERS {west 5 east 4 spine 3 south 4 north 4}
+set SPARE_MIX {
+    inv   INVx1_ASAP7_75t_L   2
+    buf   BUFx2_ASAP7_75t_L   1
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2  NOR2x1_ASAP7_75t_L  2
+    aoi21 AOI21x1_ASAP7_75t_L 1
+    oai21 OAI21x1_ASAP7_75t_L 1
+    xor2  XOR2x1_ASAP7_75t_L  1
+    sdfh  SDFHx1_ASAP7_75t_L  1
+}
+
+# A spare is a cell whose inputs are all tied and whose outputs are read by
+# nothing. A spare that an ECO puts to use is one no longer.
+proc is_spare {inst} {
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return 0 }
+            continue
+        }
+        if {$net eq "NULL"} { return 0 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} { return 0 }
+        incr inputs
+    }
+    expr {$inputs > 0}
+}
+
 # ---- Clock tree ---------------------------------------------------------------
 
 set CTS_BUFFERS       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

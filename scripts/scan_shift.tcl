@@ -49,7 +49,11 @@ proc next_stage {net} {
     return $found
 }
 
-set flops [llength [lsearch -all -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]]
+# Spare flip-flops stand outside the chains.
+set flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} { incr flops }
+}
 set faults {}
 set traced 0
 set chains [open $::env(CHAINS) w]

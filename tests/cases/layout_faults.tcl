@@ -85,6 +85,15 @@ foreach inst [lsort [lmap inst [$block getInsts] { $inst getName }]] {
 }
 [$flop findITerm SI] disconnect
 
+# ---- Spare cells --------------------------------------------------------------
+
+foreach name [lsort [lmap inst [$block getInsts] { $inst getName }]] {
+    set spare [$block findInst $name]
+    if {[is_spare $spare]} break
+}
+puts "[$spare getName] taken out"
+odb::dbInst_destroy $spare
+
 # ---- Signal wires -------------------------------------------------------------
 
 # The first two signal nets by name get a wire each, one on M8 across the
