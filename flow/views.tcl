@@ -35,6 +35,10 @@ if {$VIEW in {SS FF}} {
     report_worst_slack -min -digits 1
     puts "mean clock arrival at the registers [format %.1f [mean_clock_arrival clk]]"
     write_timing_model -corner $timing_corner -library_name ${DESIGN_NAME}_$VIEW ${view_name}_$VIEW.lib
+
+    # The writer's own arcs lack the derates in places (model_arcs.tcl).
+    set model_file ${view_name}_$VIEW.lib
+    source [file join [file dirname [info script]] model_arcs.tcl]
 }
 
 # ---- Constraints --------------------------------------------------------------
