@@ -145,15 +145,15 @@ signoff/bumps.toml: $(RESULTS_DIR)/2_5_pdn.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< > $@
 
 # Every stage from a clean build folder, then the whole sign-off of that
-# folder, the project's own checks and the hand-off views; all run even
-# if one fails.
+# folder, the project's own checks, the hand-off views and the comparison of
+# their timing models with the block; all run even if one fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff:
 	$(MAKE) clean
 	$(MAKE) final signoff/bumps.toml
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) -D results=$(RESULTS_DIR) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k checks check-layout views || status=1; \
+	$(MAKE) -k checks check-layout views model-compare || status=1; \
 	$(MAKE) check-layout LAYOUT_CHECK_DEF=$(RESULTS_DIR)/6_final.def || status=1; \
 	exit $$status
 
