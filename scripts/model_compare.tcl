@@ -203,7 +203,9 @@ if {$side eq "report"} {
                 continue
             }
             lassign [dict get $worst $kind] margin at
-            lappend rows [list $corner $kind [dict get $count $kind] [format %.2f $margin] $at]
+            set text [format %.2f $margin]
+            if {$text eq "-0.00"} { set text 0.00 }
+            lappend rows [list $corner $kind [dict get $count $kind] $text $at]
         }
         lappend rows [list $corner neither $neither "" ""]
     }
