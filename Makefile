@@ -36,8 +36,8 @@ all: place
 
 synth:     $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_5_pdn.odb
-place:     $(RESULTS_DIR)/3_4_place.odb
-	@head -3 $(RESULTS_DIR)/reports/3_4_place.rpt
+place:     $(RESULTS_DIR)/3_5_place.odb
+	@head -3 $(RESULTS_DIR)/reports/3_5_place.rpt
 cts:       $(RESULTS_DIR)/4_cts.odb
 route:     $(RESULTS_DIR)/5_route.odb
 eco:       $(RESULTS_DIR)/5_2_eco.odb
@@ -91,9 +91,10 @@ $(eval $(call layout_stage,taps,2_3_pins.odb,2_4_taps))
 $(eval $(call layout_stage,pdn,2_4_taps.odb,2_5_pdn))
 $(eval $(call layout_stage,global_place,2_5_pdn.odb,3_1_global_place))
 $(eval $(call layout_stage,scan_stitch,3_1_global_place.odb,3_2_scan))
-$(eval $(call layout_stage,resize,3_2_scan.odb,3_3_resize))
-$(eval $(call layout_stage,detail_place,3_3_resize.odb,3_4_place))
-$(eval $(call layout_stage,cts,3_4_place.odb,4_cts))
+$(eval $(call layout_stage,spares,3_2_scan.odb,3_3_spares))
+$(eval $(call layout_stage,resize,3_3_spares.odb,3_4_resize))
+$(eval $(call layout_stage,detail_place,3_4_resize.odb,3_5_place))
+$(eval $(call layout_stage,cts,3_5_place.odb,4_cts))
 $(eval $(call layout_stage,route,4_cts.odb,5_route))
 $(eval $(call layout_stage,eco,5_route.odb,5_2_eco,$(ECO_CHANGES)))
 $(eval $(call layout_stage,final,5_2_eco.odb,6_final,flow/clock_report.tcl))
@@ -153,15 +154,15 @@ signoff/bumps.toml: $(RESULTS_DIR)/2_5_pdn.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< > $@
 
 # Every stage from a clean build folder, then the whole sign-off of that
-# folder, the project's own checks and the hand-off views; all run even
-# if one fails.
+# folder, the project's own checks, the hand-off views and the comparison of
+# their timing models with the block; all run even if one fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff:
 	$(MAKE) clean
 	$(MAKE) final signoff/bumps.toml
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) -D results=$(RESULTS_DIR) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k checks check-layout views || status=1; \
+	$(MAKE) -k checks check-layout views model-compare || status=1; \
 	$(MAKE) check-layout LAYOUT_CHECK_DEF=$(RESULTS_DIR)/6_final.def || status=1; \
 	exit $$status
 
@@ -208,7 +209,7 @@ equivalence: $(STAMP_DIR)/equivalence.pass
 
 # The placed layout in CI; make signoff also checks the routed one, whose
 # wires the routing-layer and keep-out checks then see.
-LAYOUT_CHECK_DEF ?= $(RESULTS_DIR)/3_4_place.def
+LAYOUT_CHECK_DEF ?= $(RESULTS_DIR)/3_5_place.def
 
 check-layout: $(LAYOUT_CHECK_DEF)
 	FLOORPLAN_DEF=$(RESULTS_DIR)/2_5_pdn.def PLACED_DEF=$(LAYOUT_CHECK_DEF) \
@@ -216,11 +217,11 @@ check-layout: $(LAYOUT_CHECK_DEF)
 
 # The check must fail on a floorplan and a placed layout with a known fault
 # for each of its checks, and name every one.
-check-layout-cases: $(RESULTS_DIR)/2_5_pdn.def $(RESULTS_DIR)/3_4_place.def
+check-layout-cases: $(RESULTS_DIR)/2_5_pdn.def $(RESULTS_DIR)/3_5_place.def
 	FLOORPLAN_DEF=$(RESULTS_DIR)/2_5_pdn.def FAULTY_DEF=$(RESULTS_DIR)/faulty_floorplan.def \
 	    $(call run_layout_script,tests/cases/floorplan_fault.tcl,$(LOG_DIR)/floorplan_fault.log) \
 	    || { tail -5 $(LOG_DIR)/floorplan_fault.log; exit 1; }
-	PLACED_DEF=$(RESULTS_DIR)/3_4_place.def FAULTY_DEF=$(RESULTS_DIR)/faulty_place.def \
+	PLACED_DEF=$(RESULTS_DIR)/3_5_place.def FAULTY_DEF=$(RESULTS_DIR)/faulty_place.def \
 	    $(call run_layout_script,tests/cases/layout_faults.tcl,$(LOG_DIR)/layout_faults.log) \
 	    || { tail -5 $(LOG_DIR)/layout_faults.log; exit 1; }
 	FLOORPLAN_DEF=$(RESULTS_DIR)/faulty_floorplan.def PLACED_DEF=$(RESULTS_DIR)/faulty_place.def \
@@ -294,7 +295,7 @@ $(VIEWS_WORK)/constraints/%.sdc: constraints/%.sdc
 	sed '/^set_driving_cell/d' $< > $@
 	@! grep -n set_driving_cell $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS) $(addprefix $(VIEWS_WORK)/constraints/,func.sdc common.sdc) /opt/signoff/sdc.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS) flow/model_arcs.tcl $(addprefix $(VIEWS_WORK)/constraints/,func.sdc common.sdc) /opt/signoff/sdc.tcl
 	@echo "$(@F)"
 	@mkdir -p $(VIEWS_WORK)
 	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_WORK)/constraints/func.sdc \
