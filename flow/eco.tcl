@@ -47,6 +47,22 @@ proc eco_timing {} {
     return $timing
 }
 
+# Setup slack at SS and hold slack at FF through each pin, or "-" where no
+# timed path passes
+proc pin_slacks {names} {
+    set slacks {}
+    foreach name $names {
+        set row {}
+        foreach {corner delay} {slow max fast min} {
+            set pin [get_pins -quiet $name]
+            set paths [expr {[llength $pin] ? [find_timing_paths -through $pin -path_delay $delay -corner $corner] : {}}]
+            lappend row [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "-"}]
+        }
+        dict set slacks $name $row
+    }
+    return $slacks
+}
+
 # Setup at SS, hold at FF, slew and capacitance at both
 proc violations {timing} {
     set found {}
@@ -193,6 +209,22 @@ proc change_pin {number inst_name pin_name} {
     return $iterm
 }
 
+# The spares stage marks the spare gates and their tie nets dont_touch to keep
+# the repairs off them, and odb then refuses to reconnect them. The mark is
+# lifted for the one change and set again after it.
+proc reconnect {iterm net} {
+    set marked {}
+    foreach object [list [$iterm getInst] [$iterm getNet] $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend marked $object
+        }
+    }
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    if {$net ne "NULL"} { $iterm connect $net }
+    foreach object $marked { $object setDoNotTouch 1 }
+}
+
 proc net_name {net} {
     expr {$net eq "NULL" ? "-" : [$net getName]}
 }
@@ -208,6 +240,15 @@ set timing_routed [eco_timing]
 set timing_changed {}
 
 # ---- Changes ------------------------------------------------------------------
+
+set changed_pins {}
+foreach {number words} $change_lines {
+    if {[lindex $words 0] in {connect disconnect} && [llength $words] > 2} {
+        lappend changed_pins [lindex $words 1]/[lindex $words 2]
+    }
+}
+set changed_pins  [lsort -unique $changed_pins]
+set slacks_routed [pin_slacks $changed_pins]
 
 if {[llength $change_lines]} {
     global_route -start_incremental
@@ -230,8 +271,7 @@ if {[llength $change_lines]} {
                 if {[$net isSpecial]} { refuse $number "$name is a supply net" }
                 set old [$iterm getNet]
                 if {$old eq $net} { refuse $number "$inst_name/$pin_name is already on $name" }
-                if {$old ne "NULL"} { $iterm disconnect }
-                $iterm connect $net
+                reconnect $iterm $net
                 lappend connections [list $inst_name/$pin_name [net_name $old] $name [spare [$iterm getInst]]]
                 lappend touched_pins $iterm
                 lappend touched_nets {*}[lsearch -all -inline -not [list [net_name $old] $name] -]
@@ -242,7 +282,7 @@ if {[llength $change_lines]} {
                 set iterm [change_pin $number $inst_name $pin_name]
                 set old [$iterm getNet]
                 if {$old eq "NULL"} { refuse $number "$inst_name/$pin_name is not connected" }
-                $iterm disconnect
+                reconnect $iterm NULL
                 lappend connections [list $inst_name/$pin_name [$old getName] - [spare [$iterm getInst]]]
                 lappend touched_pins $iterm
                 lappend touched_nets [$old getName]
@@ -388,6 +428,16 @@ if {![llength $connections] && ![llength $found]} {
     foreach change $connections {
         lassign $change pin old new spare
         lappend lines [format "  %-40s %-24s -> %-24s %s" $pin $old $new [expr {$spare ? "spare" : ""}]]
+    }
+    if {[llength $changed_pins]} {
+        set slacks_end [pin_slacks $changed_pins]
+        lappend lines "" "Slack through the changed pins (ps)" \
+            [format "  %-40s %10s %10s %10s %10s" pin "setup SS" after "hold FF" after]
+        foreach name $changed_pins {
+            lassign [dict get $slacks_routed $name] setup_routed hold_routed
+            lassign [dict get $slacks_end $name] setup_end hold_end
+            lappend lines [format "  %-40s %10s %10s %10s %10s" $name $setup_routed $setup_end $hold_routed $hold_end]
+        }
     }
     lappend lines "" "Violations before repair: [expr {[llength $found] ? [join $found {, }] : {none, so no repair was run}}]"
     set micron [$block getDbUnitsPerMicron]
