@@ -89,7 +89,9 @@ following table. `#` starts a comment.
 Only existing cells, spares included, are reconnected. The stage refuses a
 line that it does not understand or that names an unknown instance, pin or
 net. It also refuses a change that would need a new cell: an input
-left open, a net with loads and no driver, or a net with two drivers.
+left open, a net with loads and no driver, or a net with two drivers. The
+list `tests/cases/eco_spare_example.txt` puts two spare inverters in series
+before one register.
 
 ## Documents
 
