@@ -167,3 +167,43 @@ or 815 flip-flops each, and invert at some stages. Their lengths and
 parities are printed by ``make scan-shift``. The SRAMs are outside the
 chains. In functional mode ``scan_en`` must be 0, and ``scan_out`` is
 undefined.
+
+8. Spare cells and ECOs
+=======================
+
+The block holds 220 spare gates for metal-only changes, in 20 clusters of
+two ``INVx1``, one ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one
+``AOI21x1``, one ``OAI21x1``, one ``XOR2x1`` and one ``SDFHx1``, all LVT. The
+clusters stand in the west and east columns, the spine and the lane strips,
+more densely near the control than in the lanes, as the design specification
+derives. Every input of a cluster is tied low by its own ``TIELOx1``
+(``spare_cNN_tielo`` on net ``spare_cNN_low``) and every output is open. The
+spare flip-flop's clock is tied too, so it is on no chain and no clock tree.
+The flow's report ``reports/6_final_spares.rpt`` lists every spare with its
+cell, place and orientation, and whether it is still spare.
+
+A change after tape-out is made by the ECO stage, which runs between routing
+and filler (``make final ECO_CHANGES=FILE``). It applies the file's changes
+to the routed layout, routes only the nets whose pins changed, and then
+times the layout at SS and FF on extracted wires. It repairs setup, hold,
+slew or load only where one of them fails, and writes every change and the
+slacks before and after to ``reports/5_2_eco.rpt``. The file holds one change
+a line, as listed in the following table, and ``#`` starts a comment.
+
+=========================== ==================================================
+Line                        Change
+=========================== ==================================================
+``net NAME``                a new net
+``connect INST PIN NET``    the pin leaves its net, if any, for NET
+``disconnect INST PIN``     the pin leaves its net
+=========================== ==================================================
+
+Only existing cells, the spares among them, are reconnected, and no cell is
+added or moved by the change itself. The stage refuses a line that it does
+not understand, an unknown instance, pin or net, a supply pin or net, and a
+change that would need a new cell: an input left open, a net with loads and
+no driver, or a net with two drivers. ``tests/cases/eco_spare_example.txt``
+puts two spare inverters in series before one register, a change that keeps
+the function. A repair that the stage makes on its own places new cells, and
+is therefore not metal-only.
+

@@ -72,26 +72,9 @@ The other targets are listed in the following table.
 `build/` may be a link to a cache folder. Each stage reruns only when the
 content of its inputs changes.
 
-The ECO stage between routing and filler times the routed layout on
-extracted wires at SS and FF. It repairs setup at SS, hold at FF, or slew and
-load at either corner only where one of them fails, and then routes only the
-nets that changed. Its findings and every change are written to
-`reports/5_2_eco.rpt`. A metal-only change of the netlist is given as
-`make final ECO_CHANGES=FILE`, with one change a line, as listed in the
-following table. `#` starts a comment.
-
-| Line | Change |
-|---|---|
-| `net NAME` | a new net |
-| `connect INST PIN NET` | the pin leaves its net, if any, for NET |
-| `disconnect INST PIN` | the pin leaves its net |
-
-Only existing cells, spares included, are reconnected. The stage refuses a
-line that it does not understand or that names an unknown instance, pin or
-net. It also refuses a change that would need a new cell: an input
-left open, a net with loads and no driver, or a net with two drivers. The
-list `tests/cases/eco_spare_example.txt` puts two spare inverters in series
-before one register.
+The ECO stage between routing and filler repairs the routed layout only
+where it breaks timing, and takes a list of metal-only netlist changes that
+use the spare cells. The integration notes give the format.
 
 ## Documents
 
