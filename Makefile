@@ -115,7 +115,7 @@ CELL_GDS     = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2201
 $(RESULTS_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/settings.tcl
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
 
-$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/klayout.lyt
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/klayout.lyt flow/gds_dates.py
 	@echo "6_final.gds"
 	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
 	    -rd tech_file=$(RESULTS_DIR)/klayout.lyt -rd layer_map= -rd seal_file= \
@@ -123,6 +123,7 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/klayout.ly
 	    -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_final_gds.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/6_final_gds.log; exit 1; }
 	@grep -q "No orphan cells" $(LOG_DIR)/6_final_gds.log
+	$(PYTHON_EXE) flow/gds_dates.py $@
 
 # ---- Reports and picture ------------------------------------------------------
 
