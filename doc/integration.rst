@@ -85,29 +85,64 @@ therefore filled again from the block's own timing at each point of its
 axes, with the derates and without the uncertainty, by
 ``flow/model_arcs.tcl`` within ``make views``. The clock-to-output tables
 take eight load points, from the pin's own capacitance to 92.16 fF. The
-minimum period and pulse width of ``clk`` are left as the writer gives them
-and are not compared.
+minimum period and pulse width of ``clk`` and the output transitions are
+left as the writer gives them. These and the clock tree tables are not
+compared with the block.
 
 2.2 Comparison with the block
 -----------------------------
 
-``make model-compare`` holds every arc of both models against the block's
-own timing. The block is timed again from the final DEF and SPEF with the
-functional constraints less the port drivers, and each model in a design of
-one instance, one corner a session. Inputs switch at the clock edge at
-``clk`` with no transition, and outputs carry the constraints' loads. A
-model may be pessimistic by any amount. The comparison fails on a check or
-a late clock-to-output that is shorter than the block's by more than
-0.05 ps, on an early clock-to-output that is longer by as much, on an arc
-that either side lacks and on a figure that it cannot read. Its report is
-``build/maunder_gemv/model_compare/model_compare.rpt``, and
-``make model-compare-case`` shows it failing on a model with one arc 3 ps
-short.
+``make model-compare`` holds every check and clock-to-output arc of both
+models against the block's own timing. The block is timed again from the
+final DEF and SPEF with the functional constraints less the port drivers,
+and each model in a design of one instance, one corner a session. Inputs
+switch at the clock edge at ``clk``. Each arc is compared at the nominal
+point and at the four outer points of its table, and both sides take the
+same input transition on every port (``set_input_transition``) and the same
+load on every output (``set_load``) at each point. The points are given in
+the following table.
 
-The worst margins, model less block (block less model for the early
-clock-to-output), are given in the following table. They are those of the
-writer's own models on the layout of run r07 and of the rewritten models of
-run r08.
+==================== ================== ================== =====================
+Point                Transition at clk  Input transition   Output load
+==================== ================== ================== =====================
+``nominal``          0                  0                  constraints' 4, 10 fF
+``clk_min_port_min`` smallest           smallest           smallest
+``clk_min_port_max`` smallest           largest            largest
+``clk_max_port_min`` largest            smallest           smallest
+``clk_max_port_max`` largest            largest            largest
+==================== ================== ================== =====================
+
+The outer points are the ends of the tables' own axes, read from the model
+under test. The transition at ``clk`` runs from 0 to 299.07 ps at SS and to
+298.386 ps at FF, an input's transition from 0 to its own largest index
+(319.4 to 319.9 ps), and the load from the output pin's own capacitance to
+92.16 fF. The largest indices are the pins' ``max_transition`` and
+``max_capacitance`` to three decimals, so a timer that keeps to those limits
+does not extrapolate a table. The chip's timer adds the output pin's own
+capacitance (0.16 to 0.27 fF) to the load of its net, so the load set on
+the port is the table's load less that capacitance, and the smallest load is
+no load at all. Every table of a port, and every table at ``clk``, must end
+at the same points, because one run sets one transition or load on a port.
+
+A model may be pessimistic by any amount. The comparison fails on a check
+or a late clock-to-output that is shorter than the block's by more than
+0.05 ps, on an early clock-to-output that is longer by as much, on an arc
+that either side lacks at any point, and on a figure that it cannot read.
+Its report is ``build/maunder_gemv/model_compare/model_compare.rpt``, with
+one line for each corner, point and kind of arc. ``make model-compare-case``
+shows it failing on two faulty copies of the SS model. In the first, the
+late rising clock-to-output of ``res_tvalid`` is 3 ps short in every entry,
+and it fails at all five points. In the second, two entries alone are 3 ps
+short: the late rising clock-to-output of ``res_tlast`` at the largest
+transition at ``clk`` and the largest load, and the rising setup check of
+``wgt_tvalid`` at the smallest transition at ``clk`` and the largest input
+transition. It fails at those two outer points and nowhere else, and a
+comparison at the nominal point alone passes it.
+
+The worst margins at the nominal point, model less block (block less model
+for the early clock-to-output), are given in the following table. They are
+those of the writer's own models on the layout of run r07 and of the
+rewritten models of run r08.
 
 ============================ ======= ============ ============
 Arcs                         Corner  Writer, r07  Rewritten
@@ -122,8 +157,37 @@ Arcs                         Corner  Writer, r07  Rewritten
 152 late clock-to-output     FF      -13.55 ps    -0.01 ps
 ============================ ======= ============ ============
 
-The remaining shortfall of the late clock-to-output lies between the load
-points of the tables, at the constraints' 10 fF load.
+The same arcs were compared at the outer points on the release 1.0 layout
+and models, and the worst margins are given in the following table. The
+tables were filled from the block's timing at exactly these points, so the
+models equal the block there to within the rounding of their entries, and
+every margin lies between -0.0002 and +0.0012 ps. The tables therefore keep
+their full range, from no transition and no load up to the pins' limits,
+and none is cut to a narrower range for the comparison's sake.
+
+==================== ======= ======== ======== ======== ========
+Point                Corner  Setup    Hold     Early    Late
+==================== ======= ======== ======== ======== ========
+``clk_min_port_min`` SS      0.00 ps  0.00 ps  0.00 ps  0.00 ps
+``clk_min_port_max`` SS      0.00 ps  0.00 ps  0.00 ps  0.00 ps
+``clk_max_port_min`` SS      0.00 ps  0.00 ps  0.00 ps  0.00 ps
+``clk_max_port_max`` SS      0.00 ps  0.00 ps  0.00 ps  0.00 ps
+``clk_min_port_min`` FF      0.00 ps  0.00 ps  0.00 ps  0.00 ps
+``clk_min_port_max`` FF      0.00 ps  0.00 ps  0.00 ps  0.00 ps
+``clk_max_port_min`` FF      0.00 ps  0.00 ps  0.00 ps  0.00 ps
+``clk_max_port_max`` FF      0.00 ps  0.00 ps  0.00 ps  0.00 ps
+==================== ======= ======== ======== ======== ========
+
+Between the index points a timer interpolates the tables linearly, while
+the block's timing is slightly curved, so there a model can be a little
+short. The comparison meets this only at the constraints' 10 fF load, which
+lies between load points and holds the remaining shortfall of the late
+clock-to-output. Points inside the tables are not compared otherwise. At two
+such points, with the transition at ``clk``, the input transitions and the
+loads between index points (30 ps, 30 ps and 2.16 fF, and 229.5 ps, 240 ps
+and 69.12 fF, loads as the tables count them), the models were found up to 0.26 ps short at SS on a late
+clock-to-output (``scan_out[6]``) and up to 0.13 ps short on a setup check
+(``wgt_tdata[43]``).
 
 3. Placement and pins
 =====================

@@ -247,9 +247,9 @@ bench-sim-case: $(RTL_FILES) $(BENCH_FILES) scripts/kit_icg_model.sv design.json
 
 # ---- Timing models ------------------------------------------------------------
 
-# Every arc of both models against the block's own timing, which is found
-# again from the final DEF and SPEF with the functional constraints less the
-# port drivers, one corner a session.
+# Every check and clock-to-output arc of both models against the block's own
+# timing, which is found again from the final DEF and SPEF with the
+# functional constraints less the port drivers, one corner a session.
 COMPARE_DIR    := $(RESULTS_DIR)/model_compare
 COMPARE_SDC    := $(COMPARE_DIR)/constraints/func.sdc
 COMPARE_INPUTS := scripts/model_compare.tcl $(COMPARE_SDC) $(COMPARE_DIR)/constraints/common.sdc /opt/signoff/sdc.tcl
@@ -265,8 +265,9 @@ compare_model = COMPARE_SIDE=model COMPARE_CORNER=$(1) MODEL=$(2) NETLIST=$(RESU
     COMPARE_SDC=$(COMPARE_SDC) COMPARE_FIGURES=$(3) \
     $(call run_layout_script,scripts/model_compare.tcl,$(basename $(3)).log) || { tail -8 $(basename $(3)).log; exit 1; }
 
-$(COMPARE_DIR)/block_%.txt: $(FINAL_DEF) $(FINAL_SPEF) $(COMPARE_INPUTS)
-	COMPARE_SIDE=block COMPARE_CORNER=$* LAYOUT_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) \
+# The block is timed at the outer points of its own model's tables.
+$(COMPARE_DIR)/block_%.txt: $(FINAL_DEF) $(FINAL_SPEF) $(MODEL_DIR)/$(DESIGN)_%.lib $(COMPARE_INPUTS)
+	COMPARE_SIDE=block COMPARE_CORNER=$* LAYOUT_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) MODEL=$(MODEL_DIR)/$(DESIGN)_$*.lib \
 	    COMPARE_SDC=$(COMPARE_SDC) COMPARE_FIGURES=$@ \
 	    $(call run_layout_script,scripts/model_compare.tcl,$(COMPARE_DIR)/block_$*.log) || { tail -8 $(COMPARE_DIR)/block_$*.log; exit 1; }
 
@@ -276,22 +277,36 @@ $(COMPARE_DIR)/model_%.txt: $(MODEL_DIR)/$(DESIGN)_%.lib $(RESULTS_DIR)/6_final.
 model-compare: $(foreach side,block model,$(foreach corner,SS FF,$(COMPARE_DIR)/$(side)_$(corner).txt))
 	COMPARE_SIDE=report COMPARE_DIR=$(COMPARE_DIR) tclsh scripts/model_compare.tcl
 
-# The SS model with one late clock-to-output shortened by 3 ps must fail,
-# and the report must name that arc.
-MODEL_CASE     := $(COMPARE_DIR)/short_arc
-MODEL_CASE_PIN := res_tvalid
+# Two faulty copies of the SS model must fail, and the report must name
+# exactly their short arcs: one late clock-to-output 3 ps short at every
+# point, and one late clock-to-output and one setup check each 3 ps short
+# at a single outer point of its table.
+model_case_pins_short_arc  := res_tvalid
+model_case_fails_short_arc := $(foreach point,nominal clk_min_port_min clk_min_port_max clk_max_port_min clk_max_port_max,\
+    SS/$(point)/late/res_tvalid/rise)
+
+model_case_pins_short_corner  := res_tlast wgt_tvalid
+model_case_fails_short_corner := SS/clk_max_port_max/late/res_tlast/rise SS/clk_min_port_max/setup/wgt_tvalid/rise
+
+# $(1) case
+define model_case
+@mkdir -p $(COMPARE_DIR)/$(1)
+cp $(COMPARE_DIR)/block_SS.txt $(COMPARE_DIR)/block_FF.txt $(COMPARE_DIR)/model_FF.txt $(COMPARE_DIR)/$(1)/
+tclsh tests/cases/model_$(1).tcl $(MODEL_DIR)/$(DESIGN)_SS.lib $(COMPARE_DIR)/$(1)/$(DESIGN)_SS.lib $(model_case_pins_$(1))
+$(call compare_model,SS,$(COMPARE_DIR)/$(1)/$(DESIGN)_SS.lib,$(COMPARE_DIR)/$(1)/model_SS.txt)
+COMPARE_SIDE=report COMPARE_DIR=$(COMPARE_DIR)/$(1) tclsh scripts/model_compare.tcl > $(COMPARE_DIR)/$(1)/report.log \
+    && { cat $(COMPARE_DIR)/$(1)/report.log; echo "the model comparison passed the $(1) model"; exit 1; } || true
+@diff <(printf '%s\n' $(model_case_fails_$(1)) | tr / ' ' | sort) \
+    <(sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(COMPARE_DIR)/$(1)/report.log | sort) \
+    || { cat $(COMPARE_DIR)/$(1)/report.log; echo "the $(1) model did not fail as expected"; exit 1; }
+@grep '^FAIL' $(COMPARE_DIR)/$(1)/report.log
+@echo "the model comparison failed on the $(1) model, as it must"
+endef
 
 model-compare-case: $(COMPARE_DIR)/block_SS.txt $(COMPARE_DIR)/block_FF.txt $(COMPARE_DIR)/model_FF.txt \
-        $(MODEL_DIR)/$(DESIGN)_SS.lib $(COMPARE_INPUTS) tests/cases/model_short_arc.tcl
-	@mkdir -p $(MODEL_CASE)
-	cp $(COMPARE_DIR)/block_SS.txt $(COMPARE_DIR)/block_FF.txt $(COMPARE_DIR)/model_FF.txt $(MODEL_CASE)/
-	tclsh tests/cases/model_short_arc.tcl $(MODEL_DIR)/$(DESIGN)_SS.lib $(MODEL_CASE)/$(DESIGN)_SS.lib $(MODEL_CASE_PIN)
-	$(call compare_model,SS,$(MODEL_CASE)/$(DESIGN)_SS.lib,$(MODEL_CASE)/model_SS.txt)
-	COMPARE_SIDE=report COMPARE_DIR=$(MODEL_CASE) tclsh scripts/model_compare.tcl > $(MODEL_CASE)/report.log \
-	    && { cat $(MODEL_CASE)/report.log; echo "the model comparison passed a short arc"; exit 1; } || true
-	@grep '^FAIL SS late $(MODEL_CASE_PIN) rise:' $(MODEL_CASE)/report.log || { cat $(MODEL_CASE)/report.log; exit 1; }
-	@test $$(grep -c '^FAIL' $(MODEL_CASE)/report.log) -eq 1 || { cat $(MODEL_CASE)/report.log; exit 1; }
-	@echo "the model comparison failed on the short arc, as it must"
+        $(MODEL_DIR)/$(DESIGN)_SS.lib $(COMPARE_INPUTS) tests/cases/model_short_arc.tcl tests/cases/model_short_corner.tcl
+	$(call model_case,short_arc)
+	$(call model_case,short_corner)
 
 .PHONY: model-compare model-compare-case
 

@@ -9,10 +9,13 @@ if {$side ne "report"} { source [file join [file dirname [info script]] .. flow 
 
 # Figures are in ps at the ports: the setup and hold each input needs
 # against the clock edge at clk, and the early and late arrival at each
-# output. Inputs have no transition, as the models were written. A model
-# may be pessimistic by any amount and optimistic by the tolerance alone.
+# output. They are taken at the nominal point, with no input transition and
+# the constraints' loads, and at the four outer points of the model's
+# tables. A model may be pessimistic by any amount and optimistic by the
+# tolerance alone.
 set TOLERANCE 0.05
 set PERIOD    1000.0
+set POINTS    {nominal clk_min_port_min clk_min_port_max clk_max_port_min clk_max_port_max}
 
 # A timed figure, or none where no path is timed
 proc figure {port property} {
@@ -24,8 +27,7 @@ proc figure {port property} {
 
 # Setup from the slack of a late path with its input at 0, hold from the
 # slack of an early one.
-proc write_figures {file period} {
-    set out [open $file w]
+proc write_figures {out point period} {
     foreach port [all_inputs -no_clocks] {
         set name [get_full_name $port]
         foreach edge {rise fall} {
@@ -36,19 +38,131 @@ proc write_figures {file period} {
                 }
             }
             set slack [figure $port slack_max_$edge]
-            puts $out "setup $name $edge [expr {$slack eq "none" ? $slack : [format %.4f [expr {$period - $slack}]]}]"
+            puts $out "setup $name $edge $point [expr {$slack eq "none" ? $slack : [format %.4f [expr {$period - $slack}]]}]"
             set slack [figure $port slack_min_$edge]
-            puts $out "hold $name $edge [expr {$slack eq "none" ? $slack : [format %.4f [expr {-$slack}]]}]"
+            puts $out "hold $name $edge $point [expr {$slack eq "none" ? $slack : [format %.4f [expr {-$slack}]]}]"
         }
     }
     foreach port [all_outputs] {
         set name [get_full_name $port]
         foreach edge {rise fall} {
-            puts $out "early $name $edge [figure $port arrival_min_$edge]"
-            puts $out "late $name $edge [figure $port arrival_max_$edge]"
+            puts $out "early $name $edge $point [figure $port arrival_min_$edge]"
+            puts $out "late $name $edge $point [figure $port arrival_max_$edge]"
         }
     }
-    close $out
+}
+
+# ---- Table ends ---------------------------------------------------------------
+
+# Smallest and largest index of the model's check and clock-to-output
+# tables: the transition at clk, and at each port its input transition or
+# its load. One timing run sets one value a port, so every table must share
+# these ends with the others of its port, and with all others at clk.
+proc table_ends {path} {
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+
+    set templates {}
+    set template ""
+    foreach line $lines {
+        if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} continue
+        if {$template eq ""} continue
+        if {[regexp {^\s*(variable_\d)\s*:\s*(\w+)} $line -> key word]} { dict set templates $template $key $word }
+        if {[regexp {^\s*(index_\d)\s*\("([^"]*)"\)} $line -> key values]} {
+            dict set templates $template $key [split [string map {" " ""} $values] ,]
+        }
+        if {[regexp {^\s*\}} $line]} { set template "" }
+    }
+
+    set clock {}
+    set ports {}
+    set caps  {}
+    set pin   ""
+    set type  ""
+    set axes  {}
+    set tables 0
+    foreach line $lines {
+        if {[regexp {^\s*bus\(} $line]} { set pin "" }
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+        if {$pin ne "" && ![dict exists $caps $pin] && [regexp {^\s*capacitance\s*:\s*([\d.]+)} $line -> cap]} {
+            dict set caps $pin $cap
+        }
+        if {[regexp {^\s*timing\(\)} $line]} {
+            set type ""
+            continue
+        }
+        regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+        if {[regexp {^\s*(\w+)\((\w+)\)\s*\{} $line -> table template]} {
+            if {$type ni {setup_rising hold_rising rising_edge}} continue
+            if {$table ni {rise_constraint fall_constraint cell_rise cell_fall}} continue
+            if {![dict exists $templates $template]} { error "the $type $table table of $pin has no axes" }
+            set axes [dict get $templates $template]
+            set where "$type $table table of $pin"
+            continue
+        }
+        if {![dict size $axes]} continue
+        if {[regexp {^\s*(index_\d)\s*\("([^"]*)"\)} $line -> key values]} {
+            dict set axes $key [split [string map {" " ""} $values] ,]
+            continue
+        }
+        if {![regexp {^\s*\}\s*$} $line]} continue
+
+        # Ends of one table
+        set clock_ends {}
+        set port_ends  {}
+        foreach number {1 2} {
+            if {![dict exists $axes variable_$number]} continue
+            set values [lsort -real [dict get $axes index_$number]]
+            set range  [list [lindex $values 0] [lindex $values end]]
+            switch [dict get $axes variable_$number] {
+                related_pin_transition - input_net_transition             { set clock_ends $range }
+                constrained_pin_transition - total_output_net_capacitance { set port_ends $range }
+                default { error "unknown axis [dict get $axes variable_$number] in the $where" }
+            }
+        }
+        if {![llength $clock_ends] || ![llength $port_ends]} { error "the $where lacks a transition or load axis" }
+        if {[llength $clock] && ([lindex $clock 0] != [lindex $clock_ends 0] || [lindex $clock 1] != [lindex $clock_ends 1])} {
+            error "the $where ends at clk transitions $clock_ends, others at $clock"
+        }
+        set clock $clock_ends
+        if {[dict exists $ports $pin]} {
+            set known [dict get $ports $pin]
+            if {[lindex $known 0] != [lindex $port_ends 0] || [lindex $known 1] != [lindex $port_ends 1]} {
+                error "the $where ends at $port_ends, others of $pin at $known"
+            }
+        }
+        dict set ports $pin $port_ends
+        set axes {}
+        incr tables
+    }
+    if {!$tables} { error "no check or clock-to-output table in $path" }
+    return [dict create clock $clock ports $ports caps $caps]
+}
+
+# Transitions and loads of one outer point. The model's load is that of the
+# net and of its own pin, so the net takes the table's load less the pin's.
+proc set_point {ends point} {
+    if {![regexp {^clk_(min|max)_port_(min|max)$} $point -> clock_end port_end]} { error "unknown point $point" }
+    set clock_index [expr {$clock_end eq "max"}]
+    set port_index  [expr {$port_end eq "max"}]
+    set_input_transition [lindex [dict get $ends clock] $clock_index] [get_ports clk]
+    set found 0
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        if {![dict exists $ends ports $name]} continue
+        set_input_transition [lindex [dict get $ends ports $name] $port_index] $port
+        incr found
+    }
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        if {![dict exists $ends ports $name]} continue
+        set load [expr {[lindex [dict get $ends ports $name] $port_index] - [dict get $ends caps $name]}]
+        set_load [expr {max(0.0, $load)}] $port
+        incr found
+    }
+    if {$found != [dict size [dict get $ends ports]]} { error "the model has pins that are no ports of the block" }
+    puts "$point: clk [lindex [dict get $ends clock] $clock_index] ps, $found ports at their $port_end"
 }
 
 # ---- Block --------------------------------------------------------------------
@@ -58,6 +172,7 @@ proc write_figures {file period} {
 # edge, and the uncertainty is left to the chip.
 if {$side eq "block"} {
     set corner [dict get {SS slow FF fast} $::env(COMPARE_CORNER)]
+    set ends [table_ends $::env(MODEL)]
     read_lef $TECH_LEF
     foreach lef $SC_LEFS { read_lef $lef }
     read_lef $MACRO_LEF
@@ -82,7 +197,17 @@ if {$side eq "block"} {
         error "a path runs from an input to an output, which no model arc covers"
     }
 
-    write_figures $::env(COMPARE_FIGURES) [get_property [get_clocks clk] period]
+    # A load set after the SPEF is timed wrongly until the SPEF is read again.
+    set period [get_property [get_clocks clk] period]
+    set out [open $::env(COMPARE_FIGURES) w]
+    foreach point $POINTS {
+        if {$point ne "nominal"} {
+            set_point $ends $point
+            read_spef $::env(SPEF)
+        }
+        write_figures $out $point $period
+    }
+    close $out
 }
 
 # ---- Model --------------------------------------------------------------------
@@ -91,6 +216,7 @@ if {$side eq "block"} {
 # that the arcs count from the edge at clk, loads as in the constraints.
 if {$side eq "model"} {
     set model $::env(MODEL)
+    set ends [table_ends $model]
     read_liberty $model
 
     set file [open $::env(NETLIST)]
@@ -129,7 +255,12 @@ if {$side eq "model"} {
     close $file
     if {!$loads} { error "no output loads in $::env(COMPARE_SDC)" }
 
-    write_figures $::env(COMPARE_FIGURES) $PERIOD
+    set out [open $::env(COMPARE_FIGURES) w]
+    foreach point $POINTS {
+        if {$point ne "nominal"} { set_point $ends $point }
+        write_figures $out $point $PERIOD
+    }
+    close $out
 }
 
 # ---- Report -------------------------------------------------------------------
@@ -149,76 +280,84 @@ if {$side eq "report"} {
             } else {
                 set file [open $path]
                 foreach line [split [string trim [read $file]] \n] {
-                    lassign $line kind pin edge value
-                    if {[llength $line] != 4 || $kind ni {setup hold early late} || $edge ni {rise fall}
-                        || ($value ne "none" && ![string is double -strict $value])} {
+                    lassign $line kind pin edge point value
+                    if {[llength $line] != 5 || $kind ni {setup hold early late} || $edge ni {rise fall}
+                        || $point ni $POINTS || ($value ne "none" && ![string is double -strict $value])} {
                         lappend failures "unparsed line in $path: $line"
                         continue
                     }
-                    dict set found [list $kind $pin $edge] $value
+                    dict set found [list $point $kind $pin $edge] $value
                 }
                 close $file
             }
             set figures($source) $found
         }
 
-        set worst {}
-        set count {}
-        set neither 0
+        set worst   {}
+        set count   {}
+        set neither {}
         dict for {key block} $figures(block) {
-            lassign $key kind pin edge
+            lassign $key point kind pin edge
             if {![dict exists $figures(model) $key]} {
-                lappend failures "$corner model has no figure for $kind $pin $edge"
+                lappend failures "$corner $point model has no figure for $kind $pin $edge"
                 continue
             }
             set model [dict get $figures(model) $key]
             if {$block eq "none" && $model eq "none"} {
-                incr neither
+                dict incr neither $point
                 continue
             }
             if {$model eq "none"} {
-                lappend failures "$corner $kind $pin $edge: no arc in the model, block [format %.2f $block] ps"
+                lappend failures "$corner $point $kind $pin $edge: no arc in the model, block [format %.2f $block] ps"
                 continue
             }
             if {$block eq "none"} {
-                lappend failures "$corner $kind $pin $edge: model [format %.2f $model] ps, no path in the block"
+                lappend failures "$corner $point $kind $pin $edge: model [format %.2f $model] ps, no path in the block"
                 continue
             }
             set margin [expr {$kind eq "early" ? $block - $model : $model - $block}]
-            dict incr count $kind
-            if {![dict exists $worst $kind] || $margin < [lindex [dict get $worst $kind] 0]} {
-                dict set worst $kind [list $margin "$pin $edge"]
+            dict incr count "$point $kind"
+            if {![dict exists $worst "$point $kind"] || $margin < [lindex [dict get $worst "$point $kind"] 0]} {
+                dict set worst "$point $kind" [list $margin "$pin $edge"]
             }
             if {$margin < -$TOLERANCE} {
-                lappend failures [format "%s %s %s %s: model %.2f ps, block %.2f ps, %.2f ps optimistic" \
-                    $corner $kind $pin $edge $model $block [expr {-$margin}]]
+                lappend failures [format "%s %s %s %s %s: model %.2f ps, block %.2f ps, %.2f ps optimistic" \
+                    $corner $point $kind $pin $edge $model $block [expr {-$margin}]]
             }
         }
         foreach key [dict keys $figures(model)] {
             if {![dict exists $figures(block) $key]} { lappend failures "$corner block has no figure for $key" }
         }
-        foreach kind {setup hold early late} {
-            if {![dict exists $count $kind]} {
-                lappend failures "$corner no $kind arc compared"
-                continue
+        foreach point $POINTS {
+            foreach kind {setup hold early late} {
+                if {![dict exists $count "$point $kind"]} {
+                    lappend failures "$corner $point no $kind arc compared"
+                    continue
+                }
+                lassign [dict get $worst "$point $kind"] margin at
+                set text [format %.2f $margin]
+                if {$text eq "-0.00"} { set text 0.00 }
+                lappend rows [list $corner $point $kind [dict get $count "$point $kind"] $text $at]
             }
-            lassign [dict get $worst $kind] margin at
-            set text [format %.2f $margin]
-            if {$text eq "-0.00"} { set text 0.00 }
-            lappend rows [list $corner $kind [dict get $count $kind] $text $at]
         }
-        lappend rows [list $corner neither $neither "" ""]
+        set counts [lsort -unique [lmap point $POINTS { expr {[dict exists $neither $point] ? [dict get $neither $point] : 0} }]]
+        if {[llength $counts] == 1} {
+            lappend rows [list $corner neither "$counts at every point"]
+        } else {
+            lappend rows [list $corner neither [join [lmap point $POINTS { string cat "$point " \
+                [expr {[dict exists $neither $point] ? [dict get $neither $point] : 0}] }] {, }]]
+        }
     }
 
     set report [open $dir/model_compare.rpt w]
-    set row "%-6s %-6s %6s %18s  %s"
-    puts $report [format $row corner kind arcs "worst margin, ps" at]
+    set row "%-6s %-16s %-6s %6s %18s  %s"
+    puts $report [format $row corner point kind arcs "worst margin, ps" at]
     foreach line $rows {
-        lassign $line corner kind arcs margin at
-        if {$kind eq "neither"} {
-            puts $report "$corner: $arcs input checks have no arc in the model and no path in the block"
+        if {[lindex $line 1] eq "neither"} {
+            lassign $line corner - text
+            puts $report "$corner: input checks with no arc in the model and no path in the block, $text"
         } else {
-            puts $report [format $row $corner $kind $arcs $margin $at]
+            puts $report [format $row {*}$line]
         }
     }
     puts $report "[llength $failures] failures, tolerance $TOLERANCE ps"
