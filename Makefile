@@ -154,17 +154,22 @@ drop-map:
 signoff/bumps.toml: $(RESULTS_DIR)/2_5_pdn.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< > $@
 
-# Every stage from a clean build folder, then the whole sign-off of that
+# Release 1.0 from a clean build folder, with the whole sign-off of that
 # folder, the project's own checks, the hand-off views and the comparison of
-# their timing models with the block; all run even if one fails.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# their timing models with the block; then release 1.1, the ECO on that
+# layout, with the same. All run even if one fails. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 signoff:
 	$(MAKE) clean
-	$(MAKE) final signoff/bumps.toml $(addprefix $(VIEWS_DIR)/,$(KEPT_VIEWS))
+	$(MAKE) final signoff/bumps.toml
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) -D results=$(RESULTS_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks check-layout views model-compare || status=1; \
 	$(MAKE) check-layout LAYOUT_CHECK_DEF=$(RESULTS_DIR)/6_final.def || status=1; \
+	$(MAKE) release-1.0-checksums || status=1; \
+	$(MAKE) release-1.1-views || status=1; \
+	signoff run $(ECO_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) release-1.1-checks || status=1; \
 	exit $$status
 
 .PHONY: signoff
@@ -258,7 +263,7 @@ eco-case: $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def
 .PHONY: eco-case
 
 clean:
-	rm -rf $(RESULTS_DIR)
+	rm -rf $(RESULTS_DIR) $(ECO_BUILD)
 
 .PHONY: clean
 
@@ -291,8 +296,6 @@ views: $(VIEW_FILES)
 	VIEW=check VIEWS_DIR=$(VIEWS_DIR) $(call run_layout_script,flow/views.tcl,$(VIEWS_WORK)/check.log) \
 	    || { tail -5 $(VIEWS_WORK)/check.log; grep -hs '^FAIL' $(VIEWS_WORK)/view_check.rpt; exit 1; }
 	@sed '/failures$$/q' $(VIEWS_WORK)/view_check.rpt
-	@mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(KEPT_VIEWS)) views/
 	@cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEW_FILES))
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/6_final.gds
@@ -331,3 +334,5 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_INPUTS)
 	$(call mark_view,$@,#)
 
 .PHONY: views
+
+include eco/eco.mk

@@ -45,9 +45,9 @@ Port            Width Dir   Edge  Description
 ``scan_out``    8     out   east  scan chain outputs
 =============== ===== ===== ===== ==================================================
 
-``wgt_tready``, ``act_tready``, ``res_tvalid``, ``res_tlast``, ``res_tdata``
-and ``scan_out`` come straight from registers. In functional mode ``scan_en``
-must be 0 and ``scan_in`` is ignored.
+``wgt_tready``, ``act_tready``, ``res_tvalid``, ``res_tlast`` and
+``res_tdata`` come straight from registers. In functional mode ``scan_en``
+must be 0, ``scan_in`` is ignored and ``scan_out`` is 0 (section 9).
 
 3. Data formats
 ===============
@@ -291,8 +291,34 @@ again.
 Every flip-flop is on one of eight scan chains, from ``scan_in[c]`` to
 ``scan_out[c]``. With ``scan_en`` = 1 every clock gate is open and each chain
 shifts one bit a cycle. The chains invert at some stages, and their lengths and
-orders follow placement. The SRAMs are not on the chains. In functional mode
-``scan_out`` is 0 before the chains are stitched and otherwise undefined.
+orders follow placement. The SRAMs are not on the chains.
+
+``scan_out[c]`` is the last stage of chain c gated by ``scan_en``, through
+logic and with no register. It is 0 whenever ``scan_en`` is 0, so it is 0 in
+functional mode and in every capture cycle, and it shows the chain while
+``scan_en`` is 1. The tester therefore strobes ``scan_out`` as given in the
+following table, where a shift edge is a rising edge of ``clk`` with
+``scan_en`` = 1.
+
+=============================== ========= ==============================================
+Phase                           scan_en   scan_out
+=============================== ========= ==============================================
+Functional mode                 0         0
+Capture                         0         0
+First unload bit after capture  1         valid once ``scan_en`` is 1, before the first shift edge
+Shift                           1         next bit, valid before each shift edge
+=============================== ========= ==============================================
+
+The first bit of an unload is the one that the capture left in the last
+stage. It is valid only once ``scan_en`` has risen, and a strobe taken while
+``scan_en`` is still 0 reads 0. The path from ``scan_en`` to ``scan_out`` is
+timed in shift mode, with the shift budgets of 3 ns outside the block at
+each port.
+
+Release 1.0 has no gate, and its ``scan_out`` shows the last stage of each
+chain in every mode, so that it is undefined in functional mode. Release 1.1
+adds the gate as a metal-only change of the same layout. The RTL gives 0 in
+both.
 
 10. Performance
 ===============

@@ -56,24 +56,3 @@ names  = ["wgt_tdata[56]", "wgt_tdata[57]", "wgt_tdata[58]", "wgt_tdata[59]", "w
           "wgt_tdata[447]", "wgt_tdata[504]", "wgt_tdata[505]", "wgt_tdata[506]", "wgt_tdata[507]",
           "wgt_tdata[508]", "wgt_tdata[509]", "wgt_tdata[510]", "wgt_tdata[511]"]
 reason = "bits 63..56 of each weight segment are reserved and ignored"
-
-# Hand-off views kept under version control, held equal to a rebuild
-[[rebuilt]]
-committed = "views/maunder_gemv.lef"
-built     = "$results/views/maunder_gemv.lef"
-
-[[rebuilt]]
-committed = "views/maunder_gemv_SS.lib"
-built     = "$results/views/maunder_gemv_SS.lib"
-
-[[rebuilt]]
-committed = "views/maunder_gemv_FF.lib"
-built     = "$results/views/maunder_gemv_FF.lib"
-
-[[rebuilt]]
-committed = "views/maunder_gemv_func.sdc"
-built     = "$results/views/maunder_gemv_func.sdc"
-
-[[rebuilt]]
-committed = "views/maunder_gemv_shift.sdc"
-built     = "$results/views/maunder_gemv_shift.sdc"
