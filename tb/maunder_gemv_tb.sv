@@ -293,6 +293,234 @@ module maunder_gemv_tb;
     end
 
     // ========================================================================
+    // SRAM access check
+    // ========================================================================
+
+    localparam int MACROS = sram_access::MACROS;
+
+    // The first reset reaches the control registers at edge 3, and the SRAMs
+    // may be clocked at random before that
+    localparam longint ACCESS_START_CYCLE = 5;
+
+    typedef struct {
+        int         half;
+        int         word;
+        bit [127:0] data;
+        int         configurations;
+    } sram_write_t;
+
+    sram_write_t sram_writes [$];
+    gemv_job     sram_reads [$];
+    int          items_read              = 0;
+    longint      clocks_seen [MACROS];
+    bit          access_armed            = 1'b0;
+    int          sram_writes_checked     = 0;
+    int          sram_reads_checked      = 0;
+    int          sram_reads_in_reset     = 0;
+
+    function automatic void expect_sram_write(bit [127:0] data);
+        sram_write_t write;
+
+        write.half           = model.load_half;
+        write.word           = model.load_pointer;
+        write.data           = data;
+        write.configurations = model.gemv_count;
+        sram_writes.push_back(write);
+    endfunction
+
+    function automatic int weight_beats_taken(gemv_job job);
+        if (model.current == job) begin
+            return model.started ? model.beat_count : 0;
+        end
+        foreach (model.pending[i]) begin
+            if (model.pending[i] == job) begin
+                return 0;
+            end
+        end
+        return job.words * job.row_blocks;
+    endfunction
+
+    function automatic void arm_access_check();
+        for (int n = 0; n < MACROS; n++) begin
+            clocks_seen[n] = sram_access::clock_count[n];
+            if (sram_access::instance_name[n] == "") begin
+                report_error("sram", "spec 6.2", $sformatf("no SRAM model stands in the place of SRAM %0d", n));
+            end
+        end
+        if (sram_access::unplaced_name != "") begin
+            report_error("sram", "spec 6.2", {"no half, bank and part in the name of SRAM ", sram_access::unplaced_name});
+        end
+        access_armed = 1'b1;
+    endfunction
+
+    function automatic void check_sram_write(int bank);
+        int           half;
+        int           row;
+        logic [127:0] data;
+        sram_write_t  expected;
+
+        half = bank / 2;
+        row  = int'(sram_access::address[2 * bank]);
+        data = {sram_access::write_data[2 * bank + 1], sram_access::write_data[2 * bank]};
+
+        if (sram_writes.size() == 0) begin
+            report_error("sram", "spec 6.2", $sformatf("half %0d bank %0d row %0d written with no accepted data beat to write",
+                         half, bank % 2, row));
+            return;
+        end
+
+        expected = sram_writes.pop_front();
+        sram_writes_checked++;
+        if (expected.half != half || expected.word % 2 != bank % 2 || expected.word / 2 != row) begin
+            report_error("sram", "spec 6.2", $sformatf("word %0d of half %0d to write, seen half %0d bank %0d row %0d",
+                         expected.word, expected.half, half, bank % 2, row));
+        end else if ($isunknown(data) || data != expected.data) begin
+            report_error("sram", "spec 6.2", $sformatf("word %0d of half %0d written as 0x%032h, beat 0x%032h",
+                         expected.word, half, data, expected.data));
+        end
+
+        foreach (sram_reads[i]) begin
+            if (sram_reads[i].number < expected.configurations && sram_reads[i].read_half == half) begin
+                report_error("sram", "spec 6.2", $sformatf("half %0d written while GEMV %0d still reads it",
+                             half, sram_reads[i].number));
+            end
+        end
+    endfunction
+
+    function automatic void check_sram_read(int bank);
+        int      half;
+        int      row;
+        int      word;
+        int      taken;
+        gemv_job job;
+
+        half = bank / 2;
+        row  = int'(sram_access::address[2 * bank]);
+
+        if (sram_reads.size() == 0) begin
+            report_error("sram", "spec 6.2", $sformatf("half %0d bank %0d row %0d read with no GEMV reading",
+                         half, bank % 2, row));
+            return;
+        end
+
+        job  = sram_reads[0];
+        word = items_read % job.words;
+        sram_reads_checked++;
+        if (!reset_history[1] || !reset_history[2] || !reset_history[3]) begin
+            sram_reads_in_reset++;
+        end
+
+        if (job.read_half != half || word % 2 != bank % 2 || word / 2 != row) begin
+            report_error("sram", "spec 6.2", $sformatf("GEMV %0d item %0d: word %0d of half %0d to read, seen half %0d bank %0d row %0d",
+                         job.number, items_read, word, job.read_half, half, bank % 2, row));
+        end
+        if (sram_writes.size() > 0 && sram_writes[0].configurations <= job.number) begin
+            report_error("sram", "spec 6.2", $sformatf("GEMV %0d read while a word loaded ahead of its configuration waits",
+                         job.number));
+        end
+
+        // An item meets its weight beat three edges after its read
+        items_read++;
+        taken = weight_beats_taken(job);
+        if (items_read > ((taken == 0) ? 0 : taken + 3)) begin
+            report_error("sram", "spec 6.2", $sformatf("GEMV %0d read item %0d with %0d of its weight beats in",
+                         job.number, items_read - 1, taken));
+        end
+
+        if (items_read == job.words * job.row_blocks) begin
+            void'(sram_reads.pop_front());
+            items_read = 0;
+        end
+    endfunction
+
+    // Every clock edge of every SRAM since the last falling edge of clk
+    function automatic void check_sram_edge();
+        bit     clocked [MACROS];
+        longint count;
+        int     first;
+        int     reads [$];
+        int     writes [$];
+
+        // Writes stop after edge 1 of a reset and reads after edge 3
+        if (!reset_history[2]) begin
+            sram_writes.delete();
+        end
+        if (!reset_history[4]) begin
+            sram_reads.delete();
+            items_read = 0;
+        end
+
+        for (int n = 0; n < MACROS; n++) begin
+            count          = sram_access::clock_count[n] - clocks_seen[n];
+            clocks_seen[n] = sram_access::clock_count[n];
+            clocked[n]     = count != 0;
+            if (count > 1) begin
+                report_error("sram", "spec 6.2", $sformatf("SRAM %0d clocked %0d times in one cycle", n, count));
+            end
+            if (clocked[n] && sram_access::chip_enable[n] !== 1'b1) begin
+                report_error("sram", "spec 6.2", $sformatf("SRAM %0d clocked with chip enable %b", n, sram_access::chip_enable[n]));
+            end else if (clocked[n] && $isunknown({sram_access::write_enable[n], sram_access::address[n]})) begin
+                report_error("sram", "spec 6.2", $sformatf("SRAM %0d clocked with write enable %b, address %b",
+                             n, sram_access::write_enable[n], sram_access::address[n]));
+            end
+        end
+
+        // Both SRAMs of a bank, or neither
+        for (int bank = 0; bank < MACROS / 2; bank++) begin
+            first = 2 * bank;
+            if (!clocked[first] && !clocked[first + 1]) begin
+                continue;
+            end
+            if (clocked[first] != clocked[first + 1]
+                    || sram_access::write_enable[first] !== sram_access::write_enable[first + 1]
+                    || sram_access::address[first] !== sram_access::address[first + 1]) begin
+                report_error("sram", "spec 6.2", $sformatf("SRAMs %0d and %0d of half %0d bank %0d not clocked as a pair",
+                             first, first + 1, bank / 2, bank % 2));
+            end else if (sram_access::chip_enable[first] === 1'b1 && sram_access::write_enable[first] === 1'b1) begin
+                writes.push_back(bank);
+            end else if (sram_access::chip_enable[first] === 1'b1 && sram_access::write_enable[first] === 1'b0) begin
+                reads.push_back(bank);
+            end
+        end
+
+        if (reads.size() > 1 || writes.size() > 1) begin
+            report_error("sram", "spec 6.2", $sformatf("%0d banks read and %0d written at one edge", reads.size(), writes.size()));
+        end else if (reads.size() == 1 && writes.size() == 1 && reads[0] / 2 == writes[0] / 2) begin
+            report_error("sram", "spec 6.2", $sformatf("half %0d read and written at one edge", reads[0] / 2));
+        end
+
+        foreach (writes[i]) begin
+            check_sram_write(writes[i]);
+        end
+        foreach (reads[i]) begin
+            check_sram_read(reads[i]);
+        end
+    endfunction
+
+    always @(negedge clk) begin : sram_monitor
+        if (access_armed) begin
+            check_sram_edge();
+        end else if (cycle >= ACCESS_START_CYCLE - 1) begin
+            arm_access_check();
+        end
+    end
+
+    // Every accepted data beat is written and every GEMV read in full
+    function automatic void check_sram_totals();
+        if (sram_writes.size() > 0) begin
+            report_error("sram", "spec 6.2", $sformatf("%0d accepted data beats were never written, the first word %0d of half %0d",
+                         sram_writes.size(), sram_writes[0].word, sram_writes[0].half));
+        end
+        if (sram_reads.size() > 0) begin
+            report_error("sram", "spec 6.2", $sformatf("GEMV %0d read %0d of its %0d items, and %0d more GEMVs not read",
+                         sram_reads[0].number, items_read, sram_reads[0].words * sram_reads[0].row_blocks, sram_reads.size() - 1));
+        end
+        if (sram_writes_checked == 0 || sram_reads_checked == 0) begin
+            report_error("sram", "spec 6.2", "the SRAM access check saw no write or no read");
+        end
+    endfunction
+
+    // ========================================================================
     // Monitor and checks
     // ========================================================================
 
@@ -492,7 +720,15 @@ module maunder_gemv_tb;
                 if (act_tuser === 1'b1) begin
                     configurations_transferred++;
                 end
+
+                // A beat transferred at edge 0 of a reset is never written or read
+                if (act_tuser !== 1'b1 && reset_history[0] && model.load_pointer < HALF_WORDS) begin
+                    expect_sram_write(act_tdata);
+                end
                 model.activation_beat(act_tdata, act_tuser, act_tlast, cycle);
+                if (act_tuser === 1'b1 && reset_history[0]) begin
+                    sram_reads.push_back(model.jobs[model.jobs.size() - 1]);
+                end
                 if (act_tuser === 1'b1 && activation_pins_unchecked) begin
                     model.mark_last_unchecked();
                 end
@@ -525,6 +761,7 @@ module maunder_gemv_tb;
     // ========================================================================
 
     function automatic void finish_run();
+        check_sram_totals();
         $display("SUMMARY test %s seed %0d cycles %0d", test_name, seed, cycle);
         $display("SUMMARY weight beats %0d, activation beats %0d, configurations %0d, GEMVs configured %0d",
                  weights_transferred, activations_transferred, configurations_transferred, model.gemv_count);
@@ -532,6 +769,8 @@ module maunder_gemv_tb;
                  results_checked, results_unchecked, last_flags_seen, model.discarded_weights);
         $display("SUMMARY activation words past word 511 %0d, resets %0d, beats taken in reset (weight, activation) %0d, %0d",
                  model.dropped_words, resets_seen, weights_in_reset, activations_in_reset);
+        $display("SUMMARY SRAM writes checked %0d, reads checked %0d, of which in a reset %0d",
+                 sram_writes_checked, sram_reads_checked, sram_reads_in_reset);
         $display("SUMMARY errors %0d", error_count);
         $display("FIGURE cycles %0d", cycle);
         if (error_count == 0 && results_checked > 0) begin
@@ -1333,6 +1572,31 @@ module maunder_gemv_tb;
         wait_cycles(100);
 
         push_configuration(1, 2, 1'b0);
+        await_configurations(configurations_transferred + 1);
+        push_weights(8, 2);
+        await_all_done();
+        wait_cycles(RESET_WINDOW + 8);
+
+        // A configuration transferred at edge 0 is cleared by the reset. The
+        // block is idle and its flagged first beat already waits, yet it must
+        // start no GEMV and read no SRAM.
+        push_weight(beat_source::random_beat(), 1'b1);
+        await_weights_sent();
+        wait_cycles(4);
+        before_reset = configurations_transferred;
+        @(negedge clk);
+        push_configuration(1, 1, 1'b1);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        wait_cycles(8);
+        if (configurations_transferred != before_reset + 1) begin
+            report_error("act", "bench", "the configuration offered before the reset was not transferred at edge 0");
+        end
+
+        push_vector(8);
+        push_configuration(1, 2, 1'b1);
         await_configurations(configurations_transferred + 1);
         push_weights(8, 2);
     endtask
