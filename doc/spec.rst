@@ -156,16 +156,84 @@ valid and ready, and a continuously valid stream passes at one beat a cycle.
 6. Activation buffer
 ====================
 
+6.1 Organization
+----------------
+
 The eight SRAMs form two halves of 512 words of 128 bits (8,192 bytes each).
 SRAM number ``4h + 2b + m`` holds half ``h``, bank ``b`` and 64-bit part
 ``m`` (0 for bits 63..0). Word ``w`` of a half lies in bank ``w mod 2`` at
-row ``w/2``, so consecutive reads alternate banks. A read clocks the two SRAMs
-of one bank and a write the two of one bank in the other half.
+row ``w/2``, so consecutive reads alternate banks. Every access clocks the two
+SRAMs of one bank together, with the same address and write enable, and each
+SRAM takes its own part of the word.
+
+6.2 SRAM accesses
+-----------------
+
+In functional mode an SRAM is clocked only through its own clock gate, with
+chip enable asserted, and only for the accesses given in the following table,
+where ``w`` is the word and item edges are those of section 4.1.
+
+====== ========================================== ====================== ==========================
+Access Edge                                       Bank clocked           Pins at the edge
+====== ========================================== ====================== ==========================
+Write  one for each data beat accepted for words  bank ``w mod 2`` of    chip and write enable,
+       0 to 511, in the order of acceptance, at   the load half          row ``w/2``, the beat's
+       most one an edge                                                  64-bit parts
+Read   edge 1 of an item, which it passes only    bank ``w mod 2`` of    chip enable, row ``w/2``
+       when the pipeline advances                 the GEMV's read half
+====== ========================================== ====================== ==========================
+
+No SRAM is clocked at any other edge, so the SRAMs of the idle half, and
+every SRAM in a stall or a bubble, keep their clocks low. The accesses are
+further bound by the following rules.
+
+1. A GEMV reads the words of its read half in read order, each exactly once
+   for each row block. A stall clocks no SRAM, so the output register holds
+   its word until the read-data register takes it.
+2. At most one bank is read and one bank written at an edge, and never in the
+   same half.
+3. A GEMV's first read comes after its configuration has been accepted and
+   its flagged first beat has arrived, and after every data beat accepted
+   ahead of the configuration has been written. An item's weight beat leaves
+   the skid buffer three edges after the item's read, so the reads of a GEMV
+   never run more than three items ahead of the weight beats that it has
+   received.
+4. After a swap, the half given up is written only once the last word that
+   the previous GEMV read from it has left the SRAM output for the read-data
+   register. No write of that half takes place at or before the edge of that
+   read.
+
+A reset is counted from edge 0, the first edge at which ``rst_n`` is sampled
+low, to edge R, the first at which it is sampled high again. The load path
+stops at the first reset register, and the sequencer's pipeline at edge 3,
+when the reset reaches it. The accesses around a reset are given in the
+following table.
+
+======== ============================================== ===================================
+Edges    Writes                                         Reads
+======== ============================================== ===================================
+1        the beat already in the write register at      items of a GEMV configured before
+         edge 0                                         edge 0, in read order
+2 and 3  none                                           as at edge 1
+4 to R   none                                           none
+after R  data beats accepted after the reset            GEMVs configured after the reset
+======== ============================================== ===================================
+
+A data beat or a configuration transferred at edge 0 or 1 is never written or
+read. The reads that go on into a reset change no stored word, and the reset
+clears their data from the pipeline. Until the first reset after power-up has
+reached the sequencer at edge 3, the clock gates hold no defined state and the
+SRAMs may be clocked at random.
+
+6.3 Simulation model
+--------------------
 
 The kit's model of the macro ORs a write into the old word. The project's own
 model (``tb/fakeram_256x64.sv``) writes plainly and drives an unknown output
 when the macro is clocked without chip enable. It is the macro's model in
-every simulation.
+every simulation. It also records every clock edge of each macro with its
+pins, and the testbench checks each of them against section 6.2, on the RTL
+and on the netlists alike.
 
 7. Clock, reset, modes and test
 ===============================
@@ -327,6 +395,77 @@ and spares and places none, and routes only the nets whose pins changed.
 The dont_touch mark that keeps the repairs off a spare is lifted for each
 change and set again after it. The stage then times the layout at SS and FF
 on extracted wires.
+
+9.1 Release 1.1: gated scan_out
+-------------------------------
+
+In release 1.0 each ``scan_out`` port is driven by its port buffer from the
+last stage of its chain. Most chains end on datapath flip-flops without
+reset, so in functional mode the eight ports toggle with the datapath and
+drive the chip's scan wiring. Release 1.1 gates each port with ``scan_en``, as
+the interface specification requires (Scan section), by a metal-only change
+of the release 1.0 layout. The RTL already gives 0.
+
+The gate of chain c is a ``NAND2x1`` of the port buffer's output and
+``scan_en``, followed by an ``INVx1`` that drives the port. It stands behind
+the port buffer rather than in front of it, so the chain's wire to the port
+buffer, up to 90 um long on M5 to M7, stays as it is, and only short nets near
+the east edge change. The port is then driven by the spare inverter, which
+meets the rule that a port meets a buffer or an inverter and no other logic.
+A ``NOR2`` or an ``AOI21`` with its other inputs left tied low would be an
+inverter too, but not a buffer in that sense, so each cluster can gate two
+chains.
+
+The spares are chosen by a query on the released routed layout
+(``eco/release_1_1/spares.tcl``). For each chain in turn it takes the cluster
+nearest to the chain's port buffer that still has a ``NAND2x1`` and an
+``INVx1`` free. The ``NAND2``'s second input takes the net of the ``scan_en``
+tree, of ``scan_en``'s own polarity, that has a pin nearest to it. The port's
+own net is left out, so that the ``scan_en`` port keeps its input buffer as
+its only load. The spares that the change uses are given in the following
+table.
+
+====== ===== ============== ========= ================= ===============
+Chain  Pin   Port buffer    Cluster   Distance (um)     ``scan_en`` net
+====== ===== ============== ========= ================= ===============
+0      M4    ``output2321`` ``c05``   18.1              ``net2655``
+1      M6    ``output2322`` ``c05``   18.3              ``net2655``
+2      M4    ``output2323`` ``c15``   33.6              ``net2646``
+3      M6    ``output2324`` ``c15``   33.8              ``net2646``
+4      M4    ``output2325`` ``c06``   52.7              ``net2664``
+5      M6    ``output2326`` ``c06``   52.9              ``net2663``
+6      M4    ``output2327`` ``c14``   59.0              ``net2650``
+7      M6    ``output2328`` ``c14``   58.9              ``net2650``
+====== ===== ============== ========= ================= ===============
+
+The distance runs from the port buffer to the ``NAND2``. Chains 0, 2, 4 and 6
+take the cluster's ``nand2_0`` and ``inv_0``, the others ``nand2_1`` and
+``inv_1``. Sixteen spare gates are used, and 204 stay spare.
+
+The ECO stage routes again only the nets whose pins changed. The eight port
+nets and the four clusters' tie nets lose pins, so their wires are removed
+and routed again, as are the sixteen new nets. The five ``scan_en`` nets
+only gain pins, so they keep their wires and the router joins the new pins to
+them. The nets routed again keep to M2 to M6, the layers that the
+connections need, because the ``scan_out`` pins lie on M4 and M6. Wires
+change on M1 to M6 and vias on V1 to V5. No cell is added, removed, moved or
+resized, and V6, M7, V7, M8, V8, M9 and V9 stay as released, which the
+sign-off's frozen check holds.
+
+The path from ``scan_en`` through the gate to ``scan_out`` meets a 470 ps
+budget at both ports in functional mode, which leaves it no time. Functional
+mode holds ``scan_en`` at 0, so that path never switches there, and the
+functional constraints of release 1.1 set it false with that reason. Holding
+``scan_en`` by case analysis would serve as well, but it would also drop the
+timing of ``scan_en`` to the scan flip-flops and the clock gates' test
+enables, which release 1.0 times against the 470 ps budget, and of the chain
+ends to ``scan_out``. Both stay timed. The testbench drives ``scan_en`` at 0
+in every run, and the four-state check of the final netlist asserts it.
+
+Scan shift holds ``scan_en`` at 1 by case analysis, so the path from
+``scan_en`` to ``scan_out`` is timed in neither mode inside the block. Its
+delay stands in the timing models as a combinational arc for the chip's own
+scan timing, and it is far shorter than the shift period of 10 ns.
 
 10. Power grid
 ==============
