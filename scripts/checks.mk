@@ -315,17 +315,16 @@ model-compare-case: $(COMPARE_DIR)/block_SS.txt $(COMPARE_DIR)/block_FF.txt $(CO
 # Mutants that outlived the testbench in other draws are proved against the
 # RTL from reset, each as a patch on a copy of the RTL. Where a mutant can
 # change an SRAM's pins, the SRAM model is read as logic. The drain's mutant
-# keeps the SRAMs as boxes, whose pins the proof compares.
+# keeps the SRAMs as boxes, whose pins the proof compares. The three mutants
+# of the activation buffer (tests/cases/survivor_act_buffer_*.patch) are
+# caught by the testbench's SRAM access check and left out.
 SURVIVOR_DIR := build/survivors
-SURVIVORS    := act_buffer_write_select act_buffer_write_valid act_buffer_config_valid result_drain_reserved
+SURVIVORS    := result_drain_reserved
 
 # Survivors whose proof has passed; a later failure of one stops the target
 SURVIVORS_PROVED :=
 
-survivor_form_act_buffer_write_select  := logic
-survivor_form_act_buffer_write_valid   := logic
-survivor_form_act_buffer_config_valid  := logic
-survivor_form_result_drain_reserved    := box
+survivor_form_result_drain_reserved := box
 
 # A mutant of the sign-off's own draw, which the testbench catches, under
 # both forms of the job

@@ -1,16 +1,12 @@
 --- a/constraints/func.sdc
 +++ b/constraints/func.sdc
-@@ -12,6 +12,13 @@
-     set_propagated_clock [all_clocks]
- }
- 
-+# ---- Mode ---------------------------------------------------------------------
+@@ -63,3 +63,9 @@
+ set_input_delay  {*}$outside -min 0   $scan_inputs
+ set_output_delay {*}$outside -max 470 $scan_outputs
+ set_output_delay {*}$outside -min 0   $scan_outputs
 +
-+# Functional mode holds scan_en low. The scan_out gates then hold every
-+# scan_out port at 0, and the path from scan_en through them to scan_out,
-+# which the two port budgets leave no time, is no functional path.
-+set_case_analysis 0 [get_ports scan_en]
-+
- # ---- Output loads -------------------------------------------------------------
- 
- set_load 4  [get_ports wgt_tready]
++# scan_en is held low in functional mode, so the path from it through the
++# scan_out gates to scan_out never switches there, and the two port budgets
++# leave it no time. Its other paths, to the scan flip-flops and the clock
++# gates' test enables, keep their budget.
++set_false_path -from [get_ports scan_en] -to $scan_outputs
