@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco_route.tcl    Router hook: layers of the nets an ECO reroutes
+# eco_route.tcl    Router hook for the nets an ECO reroutes
 # ------------------------------------------------------------------------------
 
 # The router's own command keeps each net to the range as far as it can;
@@ -7,4 +7,10 @@
 proc bound_net_layers {nets layers} {
     if {![llength $nets]} return
     set_net_routing -layers $layers [get_nets [lmap net $nets { $net getName }]]
+}
+
+# The detailed router's timing-driven choices moved a neighbour's wire on the
+# release 1.1 change; without them it kept every other wire.
+proc untimed_detail_options {} {
+    return {-no_timing}
 }
