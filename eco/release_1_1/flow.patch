@@ -1,6 +1,6 @@
 --- a/flow/eco.tcl
 +++ b/flow/eco.tcl
-@@ -144,15 +144,28 @@
+@@ -144,18 +144,36 @@
  
  # ---- Routing of changed nets --------------------------------------------------
  
@@ -10,8 +10,9 @@
 +# Wires of the given nets are removed and routed again, but for the nets in
 +# extended, which only gained pins: the router keeps their wires and joins
 +# the new pins to them. Every other wire is loaded as it stands. Where
-+# ECO_LAYERS is set, the nets routed again keep to those layers, which the
-+# router's hook in ECO_ROUTE_HOOK gives them.
++# ECO_ROUTE_HOOK names the router's hook, the nets routed again keep to the
++# layers of ECO_LAYERS, and the router makes no timing-driven choice, which
++# would move the wires of other nets to make way for critical ones.
 +proc route_again {nets {extended {}}} {
      global block REPORTS_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 +    set again {}
@@ -26,13 +27,22 @@
          if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 +        lappend again $net
 +    }
-+    if {[info exists ::env(ECO_LAYERS)] && $::env(ECO_LAYERS) ne ""} {
++    set global_options {}
++    set detail_options {}
++    if {[info exists ::env(ECO_ROUTE_HOOK)] && $::env(ECO_ROUTE_HOOK) ne ""} {
 +        source $::env(ECO_ROUTE_HOOK)
 +        bound_net_layers $again $::env(ECO_LAYERS)
++        set global_options {-critical_nets_percentage 0}
++        set detail_options [untimed_detail_options]
      }
-     global_route -end_incremental
-     detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
-@@ -232,12 +245,14 @@
+-    global_route -end_incremental
+-    detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
++    global_route -end_incremental {*}$global_options
++    detailed_route {*}$detail_options -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+         -output_drc $REPORTS_DIR/5_2_eco_drc.rpt
+     if {[file size $REPORTS_DIR/5_2_eco_drc.rpt] > 0} {
+         error "routing violations remain, see $REPORTS_DIR/5_2_eco_drc.rpt"
+@@ -232,12 +250,14 @@
  set connections {}
  set touched_pins {}
  set touched_nets {}
@@ -47,7 +57,7 @@
  
  # ---- Changes ------------------------------------------------------------------
  
-@@ -275,6 +290,7 @@
+@@ -275,6 +295,7 @@
                  lappend connections [list $inst_name/$pin_name [net_name $old] $name [spare [$iterm getInst]]]
                  lappend touched_pins $iterm
                  lappend touched_nets {*}[lsearch -all -inline -not [list [net_name $old] $name] -]
@@ -55,7 +65,7 @@
              }
              disconnect {
                  if {[llength $words] != 3} { refuse $number "disconnect takes an instance and a pin" }
-@@ -286,6 +302,7 @@
+@@ -286,6 +307,7 @@
                  lappend connections [list $inst_name/$pin_name [$old getName] - [spare [$iterm getInst]]]
                  lappend touched_pins $iterm
                  lappend touched_nets [$old getName]
@@ -63,7 +73,7 @@
              }
              add - insert - swap - resize {
                  refuse $number "$kind would place a new cell; a metal-only change takes a spare"
-@@ -317,7 +334,8 @@
+@@ -317,7 +339,8 @@
          if {$drivers == 0 && $loads > 0} { refuse "" "net $name would keep its loads ($loads) without a driver, which would need a new cell" }
      }
  
@@ -73,7 +83,7 @@
  
      set moved [cell_changes $cells_routed [cell_places]]
      dict for {kind cells} $moved {
-@@ -383,6 +401,7 @@
+@@ -383,6 +406,7 @@
  # Nets whose wires differ from the routed layout's, besides those routed again
  set rerouted [lsort -unique [concat $touched_nets $repaired_nets]]
  set shifted {}
@@ -81,7 +91,7 @@
  if {[llength $rerouted]} {
      set wires_routed [def_wires $RESULTS_DIR/5_route.def]
      set wires_eco    [def_wires $RESULTS_DIR/5_2_eco.def]
-@@ -392,6 +411,19 @@
+@@ -392,6 +416,19 @@
              lappend shifted $name
          }
      }
@@ -101,7 +111,7 @@
  }
  
  # ---- Report -------------------------------------------------------------------
-@@ -455,7 +487,10 @@
+@@ -455,7 +492,10 @@
          }
      }
      lappend lines "" "Nets routed again: [llength $rerouted]"
