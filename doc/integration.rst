@@ -13,12 +13,17 @@ specification, and its internals in the design specification.
 2. Views
 ========
 
-The hand-off views are built by ``make views`` from the signed-off layout
-into ``build/maunder_gemv/views/``. The abstract, the two timing models and
-the two constraint files are also kept under version control in ``views/``.
-``make views`` writes them there, and each says so in its first line. The
-sign-off holds the kept copies equal to a rebuild, and ``make views`` prints
-the SHA-256 of every view. The views are listed in the following table.
+The hand-off views are those of release 1.1. They are built by ``make
+release-1.1-views`` from the layout of the release 1.1 change into
+``build/release_1_1/maunder_gemv/views/``. The abstract, the two timing
+models and the two constraint files are also kept under version control in
+``views/`` (``make views-keep`` copies them there), and each says in its
+first line how it was made. The sign-off of release 1.1 holds the kept
+copies equal to a rebuild, and the build prints the SHA-256 of every view.
+Release 1.0's views are still built by ``make views`` into
+``build/maunder_gemv/views/``, and ``make release-1.0-checksums`` holds them
+and its GDS equal to its release notes. The views are listed in the
+following table.
 
 =========================== ============ ==========================================================
 View                        Kept         Contents
@@ -65,42 +70,88 @@ takes it from the memory's own views. ``make views`` ends with a check that
 the LEF and both models carry every port of the netlist and that every
 clock-to-output is shorter at FF than at SS.
 
-2.1 Derates and uncertainty
----------------------------
+2.1 Model arcs, derates and uncertainty
+---------------------------------------
 
 Every arc of both timing models carries the block's own on-chip variation,
 which is the constraints' 5% derates and the SRAM view's factors. This
-holds for the setup and hold checks, the early and late clock-to-output and
-the early and late clock insertion delay. The chip must apply none of its
-own derates to the block's arcs, and its derates end at the block's pins
-(a derate of 1.0 on the block's instances, for example). The models do not
-include the clock uncertainty. The chip's own uncertainty is set on its
-clock and applies to the paths that end at the block's checks or start at
-its clock-to-output arcs, as at any register of the chip.
+holds for the setup and hold checks, the early and late clock-to-output, the
+early and late combinational arcs and the early and late clock insertion
+delay. The chip must apply none of its own derates to the block's arcs, and
+its derates end at the block's pins (a derate of 1.0 on the block's
+instances, for example). The models do not include the clock uncertainty.
+The chip's own uncertainty is set on its clock and applies to the paths that
+end at the block's checks or start at its clock-to-output arcs, as at any
+register of the chip.
 
 The model writer leaves the derates out of the clock-to-output and clock
 tree arcs, and its checks lose the paths through the full adder's arc from
-``CON`` to ``SN``. Every check, clock-to-output and clock tree table is
-therefore filled again from the block's own timing at each point of its
-axes, with the derates and without the uncertainty, by
-``flow/model_arcs.tcl`` within ``make views``. The clock-to-output tables
-take eight load points, from the pin's own capacitance to 92.16 fF. The
-minimum period and pulse width of ``clk`` and the output transitions are
-left as the writer gives them. These and the clock tree tables are not
-compared with the block.
+``CON`` to ``SN``. Every check, clock-to-output, combinational and clock
+tree table is therefore filled again from the block's own timing at each
+point of its axes, with the derates and without the uncertainty, by
+``flow/model_arcs.tcl`` within ``make views``. The minimum period and pulse
+width of ``clk`` and the output transitions are left as the writer gives
+them. These and the clock tree tables are not compared with the block.
+
+In release 1.1 each ``scan_out[c]`` is the AND of the last stage of chain
+c and ``scan_en``. The models therefore hold two kinds of arc at each
+``scan_out`` port, an early and a late clock-to-output from ``clk`` and an
+early and a late positive-unate combinational arc from ``scan_en``. The functional constraints set the path from ``scan_en`` to
+``scan_out`` false, because functional mode holds ``scan_en`` at 0. The
+models are written without that false path, so that they keep the arc for
+the chip's scan timing, and the chip sets the same false path in its own
+functional mode. The combinational tables run over the transition at
+``scan_en``, from 0 to 319.644 ps at SS and to 319.576 ps at FF, and over
+the load. No other input reaches an output without a register.
+
+Every table of a ``scan_out`` port takes the midpoints of its load
+intervals as well, which gives 9 load points (11 for ``scan_out[3]``) from
+the pin's own capacitance (1.91 to 4.87 fF) to its ``max_capacitance`` of
+46.08 fF. The other outputs keep the writer's load points, from the pin's
+own capacitance to 92.16 fF. With the writer's points alone, linear
+interpolation at the nominal load of ``scan_out`` (10 fF and the pin's own
+capacitance, 11.9 to 14.9 fF, between the writer's points at 11.52 and
+23.04 fF) fell 0.061 ps short of the block's late arrival at SS
+and 0.063 ps short at FF, beyond the comparison's tolerance. With the
+midpoints the shortfall there is 0.026 ps at SS and 0.028 ps at FF. Release
+1.0 has no combinational arc, and its models are unchanged.
+
+The arcs of ``scan_out`` at the nominal point, with no transition at
+``clk`` or ``scan_en`` and the constraints' 10 fF load, are given in the
+following table. Each entry runs from the earliest early to the latest late
+arrival over both edges, from the clock edge at ``clk`` or from the edge at
+``scan_en``, rounded outward to 0.1 ps.
+
+=============== ================ ================ ================ ================
+Port            SS from clk      SS from scan_en  FF from clk      FF from scan_en
+=============== ================ ================ ================ ================
+``scan_out[0]`` 441.7 to 524.5   220.0 to 283.6   247.9 to 287.1   133.1 to 166.2
+``scan_out[1]`` 445.1 to 518.0   219.2 to 282.2   249.3 to 289.5   132.5 to 165.6
+``scan_out[2]`` 490.4 to 576.0   224.0 to 288.5   274.4 to 318.0   135.7 to 170.3
+``scan_out[3]`` 477.8 to 561.4   215.8 to 288.8   265.9 to 310.5   132.1 to 168.6
+``scan_out[4]`` 492.2 to 582.7   225.6 to 291.1   280.5 to 327.4   138.0 to 171.1
+``scan_out[5]`` 517.9 to 605.9   225.5 to 290.5   294.4 to 341.2   137.5 to 170.7
+``scan_out[6]`` 530.6 to 636.9   228.2 to 293.3   297.3 to 345.8   140.0 to 175.0
+``scan_out[7]`` 530.5 to 628.7   229.3 to 307.2   305.7 to 360.6   140.9 to 179.6
+=============== ================ ================ ================ ================
+
+All figures are in ps. ``scan_en`` also keeps its setup and hold checks
+against ``clk`` for its paths to the scan flip-flops and the clock gates'
+test enables.
 
 2.2 Comparison with the block
 -----------------------------
 
-``make model-compare`` holds every check and clock-to-output arc of both
-models against the block's own timing. The block is timed again from the
-final DEF and SPEF with the functional constraints less the port drivers,
-and each model in a design of one instance, one corner a session. Inputs
-switch at the clock edge at ``clk``. Each arc is compared at the nominal
-point and at the four outer points of its table, and both sides take the
-same input transition on every port (``set_input_transition``) and the same
-load on every output (``set_load``) at each point. The points are given in
-the following table.
+``make model-compare`` holds every check, clock-to-output and combinational
+arc of both models against the block's own timing. The block is timed again
+from the final DEF and SPEF with the functional constraints less the port
+drivers and less the false path from ``scan_en`` to ``scan_out``, and each
+model in a design of one instance, one corner a session. Inputs switch at
+the clock edge at ``clk``. Each arc is compared at the nominal point and at
+the four outer points of its table, and both sides take the same input
+transition on every port (``set_input_transition``) and the same load on
+every output (``set_load``) at each point. The points are given in the
+following table.
 
 ==================== ================== ================== =====================
 Point                Transition at clk  Input transition   Output load
@@ -116,78 +167,139 @@ The outer points are the ends of the tables' own axes, read from the model
 under test. The transition at ``clk`` runs from 0 to 299.07 ps at SS and to
 298.386 ps at FF, an input's transition from 0 to its own largest index
 (319.4 to 319.9 ps), and the load from the output pin's own capacitance to
-92.16 fF. The largest indices are the pins' ``max_transition`` and
-``max_capacitance`` to three decimals, so a timer that keeps to those limits
-does not extrapolate a table. The chip's timer adds the output pin's own
-capacitance (0.16 to 0.27 fF) to the load of its net, so the load set on
-the port is the table's load less that capacitance, and the smallest load is
-no load at all. Every table of a port, and every table at ``clk``, must end
-at the same points, because one run sets one transition or load on a port.
+92.16 fF, or to 46.08 fF at ``scan_out``. For a combinational arc,
+``scan_en`` stands where ``clk`` stands for the other arcs, so its
+transition is the smallest of the combinational tables at the ``clk_min``
+points and the largest at the ``clk_max`` points, while its checks take the
+input transition of the point. The largest indices are the pins'
+``max_transition`` and ``max_capacitance`` to three decimals, so a timer
+that keeps to those limits does not extrapolate a table. The chip's timer
+adds the output pin's own capacitance to the load of its net, so the load
+set on the port is the table's load less that capacitance (0.16 to 0.31 fF,
+and 1.91 to 4.87 fF at ``scan_out``), and the smallest load is no load at
+all. Every table of a port, and every table at ``clk`` or at the same input
+of a combinational arc, must end at the same points, because one run sets
+one transition or load on a port.
 
-A model may be pessimistic by any amount. The comparison fails on a check
-or a late clock-to-output that is shorter than the block's by more than
-0.05 ps, on an early clock-to-output that is longer by as much, on an arc
-that either side lacks at any point, and on a figure that it cannot read.
-Its report is ``build/maunder_gemv/model_compare/model_compare.rpt``, with
-one line for each corner, point and kind of arc. ``make model-compare-case``
-shows it failing on two faulty copies of the SS model. In the first, the
-late rising clock-to-output of ``res_tvalid`` is 3 ps short in every entry,
-and it fails at all five points. In the second, two entries alone are 3 ps
-short: the late rising clock-to-output of ``res_tlast`` at the largest
-transition at ``clk`` and the largest load, and the rising setup check of
-``wgt_tvalid`` at the smallest transition at ``clk`` and the largest input
-transition. It fails at those two outer points and nowhere else, and a
-comparison at the nominal point alone passes it.
+The check at ``scan_en`` and the clock-to-output at ``scan_out`` would
+otherwise take the combinational path. On both sides the path from
+``scan_en`` to each ``scan_out`` is therefore set false while the checks are
+taken and removed again, and ``scan_en`` is cut while the clock-to-output
+arcs are taken. The model writer does the same. The constraints that the
+writer and the comparison read must leave that path timed, since removing
+the temporary false path would also remove one of their own, and both stop
+with an error where it is not timed. The check at the end of ``make views``
+sets every path from an input to an output false for its input checks and
+cuts the inputs for its clock-to-output, so that no combinational arc
+stands in for a missing clock-to-output or input check.
 
-The worst margins at the nominal point, model less block (block less model
-for the early clock-to-output), are given in the following table. They are
-those of the writer's own models on the layout of run r07 and of the
-rewritten models of run r08.
+A model may be pessimistic by any amount. The comparison fails on a check,
+a late clock-to-output or a late combinational arc that is shorter than the
+block's by more than 0.05 ps, on an early clock-to-output or an early
+combinational arc that is longer by as much, on an arc that either side
+lacks at any point, on a path from an input to an output of the block that
+no combinational arc of the model covers, and on a figure that it cannot
+read. Its report is ``build/maunder_gemv/model_compare/model_compare.rpt``,
+with one line for each corner, point and kind of arc.
 
-============================ ======= ============ ============
-Arcs                         Corner  Writer, r07  Rewritten
-============================ ======= ============ ============
-1,184 setup                  SS      -8.11 ps     0.00 ps
-1,184 hold                   SS      -0.01 ps     0.00 ps
-152 early clock-to-output    SS      -22.98 ps    0.00 ps
-152 late clock-to-output     SS      -24.05 ps    -0.03 ps
-1,184 setup                  FF      -3.97 ps     0.00 ps
-1,184 hold                   FF      -0.46 ps     0.00 ps
-152 early clock-to-output    FF      -13.12 ps    0.00 ps
-152 late clock-to-output     FF      -13.55 ps    -0.01 ps
-============================ ======= ============ ============
+``make model-compare-case`` shows the comparison failing on three faulty
+copies of the SS model, and the report must name exactly their optimistic
+arcs. The cases are given in the following table.
 
-The same arcs were compared at the outer points on the release 1.0 layout
-and models, and the worst margins are given in the following table. The
-tables were filled from the block's timing at exactly these points, so the
-models equal the block there to within the rounding of their entries, and
-every margin lies between -0.0002 and +0.0012 ps. The tables therefore keep
-their full range, from no transition and no load up to the pins' limits,
-and none is cut to a narrower range for the comparison's sake.
+======================== ============================================ ==========================
+Case                     Fault                                        Failures
+======================== ============================================ ==========================
+``short_arc``            late rising clock-to-output of               all five points
+                         ``res_tvalid`` 3 ps short in every entry
+``short_corner``         late rising clock-to-output of               ``clk_max_port_max``
+                         ``res_tlast`` 3 ps short at the largest      alone
+                         transition at ``clk`` and the largest load
+\                        rising setup check of ``wgt_tvalid`` 3 ps    ``clk_min_port_max``
+                         short at the smallest transition at ``clk``  alone
+                         and the largest input transition
+``short_combinational``  late rising arc from ``scan_en`` to          all five points
+                         ``scan_out[7]`` 3 ps short in every entry
+\                        early falling arc from ``scan_en`` to        ``clk_max_port_min``
+                         ``scan_out[0]`` 3 ps long at the largest     alone
+                         transition at ``scan_en`` and the smallest
+                         load
+======================== ============================================ ==========================
 
-==================== ======= ======== ======== ======== ========
-Point                Corner  Setup    Hold     Early    Late
-==================== ======= ======== ======== ======== ========
-``clk_min_port_min`` SS      0.00 ps  0.00 ps  0.00 ps  0.00 ps
-``clk_min_port_max`` SS      0.00 ps  0.00 ps  0.00 ps  0.00 ps
-``clk_max_port_min`` SS      0.00 ps  0.00 ps  0.00 ps  0.00 ps
-``clk_max_port_max`` SS      0.00 ps  0.00 ps  0.00 ps  0.00 ps
-``clk_min_port_min`` FF      0.00 ps  0.00 ps  0.00 ps  0.00 ps
-``clk_min_port_max`` FF      0.00 ps  0.00 ps  0.00 ps  0.00 ps
-``clk_max_port_min`` FF      0.00 ps  0.00 ps  0.00 ps  0.00 ps
-``clk_max_port_max`` FF      0.00 ps  0.00 ps  0.00 ps  0.00 ps
-==================== ======= ======== ======== ======== ========
+The combinational case is skipped only where the block's figures hold no
+combinational arc, as on release 1.0, and the target then says so. A model
+that has lost its combinational arcs fails the comparison itself, because
+the block still has the path.
+
+The arcs compared at each point and corner are 1,184 setup and 1,184 hold
+checks, 152 early and 152 late clock-to-output arcs (16 of each at
+``scan_out``) and 16 early and 16 late combinational arcs. A further 256
+input checks have no arc in the model and no path in the block. The worst
+margins on the release 1.1 layout and models, model less block (block less
+model for the early arcs), are given in the following table. A worst arc is
+named by its output pin and the edge there.
+
+========================================== ======= ========== ========================= ============
+Arcs                                       Corner  Nominal    Worst at nominal          Outer points
+========================================== ======= ========== ========================= ============
+1,184 setup                                SS      0.00 ps    ``act_tdata[102]`` rise   0.00 ps
+1,184 hold                                 SS      0.00 ps    ``act_tdata[106]`` fall   0.00 ps
+152 early clock-to-output                  SS      -0.01 ps   ``scan_out[1]`` fall      0.00 ps
+152 late clock-to-output                   SS      -0.03 ps   ``res_tdata[3]`` rise     0.00 ps
+16 late clock-to-output at ``scan_out``    SS      -0.03 ps   ``scan_out[6]`` rise      0.00 ps
+16 early combinational                     SS      -0.01 ps   ``scan_out[1]`` fall      0.00 ps
+16 late combinational                      SS      -0.03 ps   ``scan_out[6]`` rise      0.00 ps
+1,184 setup                                FF      0.00 ps    ``act_tdata[116]`` fall   0.00 ps
+1,184 hold                                 FF      0.00 ps    ``act_tdata[102]`` rise   0.00 ps
+152 early clock-to-output                  FF      -0.02 ps   ``scan_out[1]`` rise      0.00 ps
+152 late clock-to-output                   FF      -0.03 ps   ``scan_out[6]`` fall      0.00 ps
+16 early combinational                     FF      -0.02 ps   ``scan_out[1]`` rise      0.00 ps
+16 late combinational                      FF      -0.03 ps   ``scan_out[6]`` fall      0.00 ps
+========================================== ======= ========== ========================= ============
+
+The tables were filled from the block's timing at exactly the outer points,
+so the models equal the block there to within the rounding of their
+entries, and every margin at those points lies between -0.0003 and +0.0003
+ps. The tables therefore keep their full range, from no transition and no
+load up to the pins' limits, and none is cut to a narrower range for the
+comparison's sake. The nominal point lies between index points, and its
+shortfalls are those of interpolation. The early arcs of ``scan_out`` are
+at most 0.015 ps long there (0.016 ps at FF), and the late ones at most
+0.026 ps short (0.028 ps at FF).
 
 Between the index points a timer interpolates the tables linearly, while
 the block's timing is slightly curved, so there a model can be a little
-short. The comparison meets this only at the constraints' 10 fF load, which
-lies between load points and holds the remaining shortfall of the late
-clock-to-output. Points inside the tables are not compared otherwise. At two
-such points, with the transition at ``clk``, the input transitions and the
-loads between index points (30 ps, 30 ps and 2.16 fF, and 229.5 ps, 240 ps
-and 69.12 fF, loads as the tables count them), the models were found up to 0.26 ps short at SS on a late
-clock-to-output (``scan_out[6]``) and up to 0.13 ps short on a setup check
-(``wgt_tdata[43]``).
+short. The comparison meets this only at the nominal point, and points
+inside the tables are not compared otherwise. The models of release 1.1
+were probed at three such points, where the transition at ``clk``, every
+input transition and every load lie at the middle of an interval of their
+own axis, the second, the middle and the last interval in turn. At the last
+of these, the transition at ``clk`` is 229.5 ps at SS, the input
+transitions about 240 ps and the loads 69.12 fF (40.32 fF at ``scan_out``).
+The largest shortfalls found are given in the following table, with the
+transition at ``clk`` or at ``scan_en`` and the input transition or the
+load of the point.
+
+========================= ======= =========== ===============================================
+Arcs                      Corner  Shortfall   At
+========================= ======= =========== ===============================================
+late clock-to-output      SS      0.28 ps     ``scan_out[7]`` rise, clk 30 ps, 14.4 fF
+late clock-to-output      FF      0.18 ps     ``scan_out[7]`` fall, clk 30 ps, 14.4 fF
+late clock-to-output      FF      0.12 ps     ``res_tvalid`` rise, clk 7.5 ps, 3.6 fF
+setup                     SS      0.13 ps     ``wgt_tdata[43]`` fall, clk 229.5 ps, 239.9 ps
+setup                     FF      0.11 ps     ``act_tdata[1]`` fall, clk 229.2 ps, 239.9 ps
+hold                      SS      0.04 ps     ``wgt_tdata[465]`` fall, clk 229.5 ps, 239.9 ps
+late combinational        SS      0.04 ps     ``scan_out[7]`` fall, ``scan_en`` 60 ps, 14.4 fF
+late combinational        FF      0.05 ps     ``scan_out[6]`` rise, ``scan_en`` 239.8 ps, 40.32 fF
+========================= ======= =========== ===============================================
+
+In all, 435 figures at these points were short by more than 0.05 ps, 402
+of them setup checks at the last point. The shortfall of ``scan_out``'s
+clock-to-output lies between points of the transition at ``clk``. With that
+transition at 30 ps and the load on an index point it is 0.26 ps at SS and
+0.16 ps at FF, and with the transition on an index point and the load at
+14.4 fF it is 0.03 ps, so the midpoints of the load axis do not remove it.
+Such shortfalls are not sampled by ``make model-compare``, and the chip's
+timing should allow 0.3 ps for them.
 
 3. Placement and pins
 =====================
@@ -252,8 +364,30 @@ Scan shift runs at 10 ns with ``scan_en`` at 1, which also opens every clock
 gate. The eight chains run from ``scan_in[c]`` to ``scan_out[c]``, have 814
 or 815 flip-flops each, and invert at some stages. Their lengths and
 parities are printed by ``make scan-shift``. The SRAMs are outside the
-chains. In functional mode ``scan_en`` must be 0, and ``scan_out`` is
-undefined.
+chains. In functional mode ``scan_en`` must be 0.
+
+From release 1.1 each ``scan_out[c]`` is gated by ``scan_en`` behind the
+chain's last stage, so it is 0 whenever ``scan_en`` is 0, in functional mode
+and in every capture cycle. The tester takes the first unload bit after a
+capture only once ``scan_en`` has risen, before the first shift edge, as the
+interface specification gives (Scan section). Release 1.0 has no gate, and
+its ``scan_out`` toggles with the last stage of each chain in every mode.
+
+The functional constraints of release 1.1 set the path from ``scan_en`` to
+``scan_out`` false, because ``scan_en`` is held low in that mode and the two
+470 ps budgets leave the path no time. The chip's functional constraints
+must do the same, or hold ``scan_en`` at 0. Every other path of ``scan_en``,
+to the scan flip-flops and the clock gates' test enables, keeps its budget.
+Scan shift holds ``scan_en`` at 1, so the path from ``scan_en`` to
+``scan_out`` is timed in neither of the block's modes by the sign-off. The
+project's own check ``make scan-enable`` times it with ``scan_en`` free in
+the shift constraints and the 3 ns budgets outside both ports, and the
+timing models carry it as a combinational arc for the chip's own timing of
+the switch between capture and shift. The chip's test constraints must
+leave ``scan_en`` free for that path, because the shift constraints of the
+views hold it at 1. A test program that took the first unload bit after a
+capture before ``scan_en`` rose reads 0 from release 1.1 on, and must be
+timed again as the interface specification gives.
 
 8. Spare cells and ECOs
 =======================
@@ -293,4 +427,17 @@ no driver, or a net with two drivers. ``tests/cases/eco_spare_example.txt``
 puts two spare inverters in series before one register, a change that keeps
 the function. A repair that the stage makes on its own places new cells, and
 is therefore not metal-only.
+
+Release 1.1 is the first such change. It gates ``scan_out`` with 16 spare
+gates, a ``NAND2x1`` and an ``INVx1`` of clusters ``c05``, ``c15``, ``c06``
+and ``c14`` for each chain, as the design specification gives (section 9.1),
+and 204 spare gates remain. Its build takes three additions to the stage,
+kept as a patch that applies to a copy of the sources, so that the sources
+themselves still build release 1.0. A net that only gains pins keeps its
+wires, and the router joins the new pins to them. The nets routed again keep
+to the layers that ``ECO_LAYERS`` gives (M2 to M6 for release 1.1). The
+router makes no timing-driven choice, so it moves no other net's wires. The
+report lists the layers whose wires changed and every other net whose wires
+moved, and the sign-off of release 1.1 holds the cells, the clock tree, the
+pins and every layer above M6 equal to release 1.0 (``[frozen]``).
 

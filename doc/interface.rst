@@ -311,9 +311,9 @@ Shift                           1         next bit, valid before each shift edge
 
 The first bit of an unload is the one that the capture left in the last
 stage. It is valid only once ``scan_en`` has risen, and a strobe taken while
-``scan_en`` is still 0 reads 0. The path from ``scan_en`` to ``scan_out`` is
-timed in shift mode, with the shift budgets of 3 ns outside the block at
-each port.
+``scan_en`` is still 0 reads 0. With the shift budgets of 3 ns outside the
+block at ``scan_en`` and at ``scan_out``, the path from ``scan_en`` to
+``scan_out`` leaves more than 3.6 ns of the 10 ns shift cycle.
 
 Release 1.0 has no gate, and its ``scan_out`` shows the last stage of each
 chain in every mode, so that it is undefined in functional mode. Release 1.1

@@ -409,9 +409,14 @@ of the release 1.0 layout. The RTL already gives 0.
 The gate of chain c is a ``NAND2x1`` of the port buffer's output and
 ``scan_en``, followed by an ``INVx1`` that drives the port. It stands behind
 the port buffer rather than in front of it, so the chain's wire to the port
-buffer, up to 90 um long on M5 to M7, stays as it is, and only short nets near
-the east edge change. The port is then driven by the spare inverter, which
-meets the rule that a port meets a buffer or an inverter and no other logic.
+buffer, up to 90 um long on M5 to M7, stays as it is. The nets that change
+run from the port buffers at the south-east corner to the clusters and
+back, 18 to 60 um each way. The port is then driven by the spare inverter,
+which meets the rule that a port meets a buffer or an inverter and no other
+logic. The ``scan_out`` ports are therefore no longer driven straight from a
+register (section 11). The ``INVx1`` of chain 6 drives the longest net, 17 fF
+with the port's load, at 221 ps of transition at SS against the limit of
+320 ps.
 A ``NOR2`` or an ``AOI21`` with its other inputs left tied low would be an
 inverter too, but not a buffer in that sense, so each cluster can gate two
 chains.
@@ -422,7 +427,8 @@ nearest to the chain's port buffer that still has a ``NAND2x1`` and an
 ``INVx1`` free. The ``NAND2``'s second input takes the net of the ``scan_en``
 tree, of ``scan_en``'s own polarity, that has a pin nearest to it. The port's
 own net is left out, so that the ``scan_en`` port keeps its input buffer as
-its only load. The spares that the change uses are given in the following
+its only load, and the two ``NAND2`` gates of one cluster share the net of
+the first. The spares that the change uses are given in the following
 table.
 
 ====== ===== ============== ========= ================= ===============
@@ -433,7 +439,7 @@ Chain  Pin   Port buffer    Cluster   Distance (um)     ``scan_en`` net
 2      M4    ``output2323`` ``c15``   33.6              ``net2646``
 3      M6    ``output2324`` ``c15``   33.8              ``net2646``
 4      M4    ``output2325`` ``c06``   52.7              ``net2664``
-5      M6    ``output2326`` ``c06``   52.9              ``net2663``
+5      M6    ``output2326`` ``c06``   52.9              ``net2664``
 6      M4    ``output2327`` ``c14``   59.0              ``net2650``
 7      M6    ``output2328`` ``c14``   58.9              ``net2650``
 ====== ===== ============== ========= ================= ===============
@@ -442,15 +448,24 @@ The distance runs from the port buffer to the ``NAND2``. Chains 0, 2, 4 and 6
 take the cluster's ``nand2_0`` and ``inv_0``, the others ``nand2_1`` and
 ``inv_1``. Sixteen spare gates are used, and 204 stay spare.
 
-The ECO stage routes again only the nets whose pins changed. The eight port
-nets and the four clusters' tie nets lose pins, so their wires are removed
-and routed again, as are the sixteen new nets. The five ``scan_en`` nets
-only gain pins, so they keep their wires and the router joins the new pins to
-them. The nets routed again keep to M2 to M6, the layers that the
-connections need, because the ``scan_out`` pins lie on M4 and M6. Wires
-change on M1 to M6 and vias on V1 to V5. No cell is added, removed, moved or
-resized, and V6, M7, V7, M8, V8, M9 and V9 stay as released, which the
-sign-off's frozen check holds.
+The ECO stage routes again only the nets whose pins changed, 32 in all. The
+eight port nets and the four clusters' tie nets lose pins, so their wires
+are removed and routed again, as are the sixteen new nets. The four
+``scan_en`` nets only gain pins, so they keep their wires and the router
+joins the new pins to them. It kept all but two wire lines of three of them,
+and rebuilt most of ``net2655`` (35 of its 148 lines kept), on M2 to M4. The
+nets routed again keep to M2 to M6, the layers that the connections need,
+because the ``scan_out`` pins lie on M4 and M6. Wires change on M1 to M6 and
+vias on V1 to V5. The router makes no timing-driven choice, and no other
+net's wires move. No cell is added, removed, moved or resized, and V6, M7,
+V7, M8, V8, M9 and V9 stay as released, which the sign-off's frozen check
+holds.
+
+The equivalence checks compare the layout with ``scan_en`` held at 0, so
+they prove ``scan_out`` = 0 but not the shift side of the gate. A gate whose
+``scan_en`` input were left on the tie net would pass them too. The scan
+shift simulation covers that side, since every chain must shift through its
+gate to its port with ``scan_en`` at 1.
 
 The path from ``scan_en`` through the gate to ``scan_out`` meets a 470 ps
 budget at both ports in functional mode, which leaves it no time. Functional
@@ -460,12 +475,16 @@ functional constraints of release 1.1 set it false with that reason. Holding
 timing of ``scan_en`` to the scan flip-flops and the clock gates' test
 enables, which release 1.0 times against the 470 ps budget, and of the chain
 ends to ``scan_out``. Both stay timed. The testbench drives ``scan_en`` at 0
-in every run, and the four-state check of the final netlist asserts it.
+in every run, and the four-state run of the final netlist asserts that
+premise of its own and checks that ``scan_out`` is 0 at every edge, from
+before the reset on.
 
-Scan shift holds ``scan_en`` at 1 by case analysis, so the path from
-``scan_en`` to ``scan_out`` is timed in neither mode inside the block. Its
-delay stands in the timing models as a combinational arc for the chip's own
-scan timing, and it is far shorter than the shift period of 10 ns.
+Scan shift holds ``scan_en`` at 1 by case analysis, so the sign-off times
+the path from ``scan_en`` to ``scan_out`` in neither mode. The project's own
+check (``make scan-enable``) reads the shift constraints with ``scan_en`` set
+free again and times that path alone, setup at SS and hold at FF, with the
+3 ns budgets outside both ports. Its delay also stands in the timing models
+as a combinational arc for the chip's own scan timing.
 
 10. Power grid
 ==============
@@ -508,6 +527,9 @@ scan ports in shift      3 ns           about 7 ns
 
 Each port meets a register next to its pin with no logic in between, except
 ``wgt_tvalid`` and ``res_tready``, which feed the stall prediction, and
-``act_tvalid``, which sets the activation input buffer's occupancy. Port loads
+``act_tvalid``, which sets the activation input buffer's occupancy. From
+release 1.1 each ``scan_out`` port is driven through its ``scan_en`` gate
+(section 9.1), with 56.3 ps of setup slack left at SS in functional mode on
+the worst of them (``scan_out[6]``). Port loads
 are 4 fF on the west edge and 10 fF on the east, and each input is driven by
 ``BUFx4_ASAP7_75t_L``.

@@ -9,7 +9,7 @@
 # then filler, stream-out, views and the project's checks.
 ECO_NAME    := release_1_1
 ECO_DIR     := eco/$(ECO_NAME)
-ECO_PATCHES := $(addprefix $(ECO_DIR)/,flow.patch constraints.patch views.patch tests.patch)
+ECO_PATCHES := $(addprefix $(ECO_DIR)/,flow.patch constraints.patch views.patch models.patch tests.patch)
 ECO_LIST    := $(ECO_DIR)/changes.txt
 ECO_BUILD   := build/$(ECO_NAME)
 ECO_SOURCE  := $(ECO_BUILD)/source
@@ -68,8 +68,36 @@ release-1.1-views: release-1.1
 release-1.1-checks: release-1.1
 	status=0; \
 	$(ECO_MAKE) -k checks check-layout model-compare || status=1; \
+	$(MAKE) scan-enable scan-enable-case || status=1; \
 	$(ECO_MAKE) check-layout LAYOUT_CHECK_DEF=$(ECO_RESULTS)/6_final.def || status=1; \
 	exit $$status
+
+# ---- Path from scan_en to scan_out ---------------------------------------------
+
+# Setup at SS and hold at FF, with scan_en free in the shift constraints. The
+# case must fail, with the shift budget outside scan_out cut to 0.1 ns short
+# of the period.
+SCAN_ENABLE_DIR := $(ECO_BUILD)/scan_enable
+
+# $(1) corner, $(2) log file, $(3) further variables
+scan_enable_run = $(3) LAYOUT_DEF=$(ECO_RESULTS)/6_final.def SPEF=$(ECO_RESULTS)/6_final.spef CORNER=$(1) \
+    timeout 900 openroad -no_init -no_splash -threads 1 -exit $(ECO_DIR)/scan_enable.tcl > $(2) 2>&1
+
+scan-enable: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef $(ECO_DIR)/scan_enable.tcl
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	status=0; for corner in SS FF; do \
+	    $(call scan_enable_run,$$corner,$(SCAN_ENABLE_DIR)/$$corner.log) || status=1; \
+	    grep -E '^(PASS|FAIL)' $(SCAN_ENABLE_DIR)/$$corner.log || { tail -5 $(SCAN_ENABLE_DIR)/$$corner.log; status=1; }; \
+	done; exit $$status
+
+scan-enable-case: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef $(ECO_DIR)/scan_enable.tcl
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	$(call scan_enable_run,SS,$(SCAN_ENABLE_DIR)/case.log,OUTSIDE_NS=9.9) \
+	    && { echo "the scan_en check passed a budget that leaves no time"; exit 1; } || true
+	@grep '^FAIL' $(SCAN_ENABLE_DIR)/case.log || { tail -5 $(SCAN_ENABLE_DIR)/case.log; exit 1; }
+	@echo "the scan_en check failed on the short budget, as it must"
+
+.PHONY: scan-enable scan-enable-case
 
 # The kept views are those of release 1.1.
 views-keep: release-1.1-views

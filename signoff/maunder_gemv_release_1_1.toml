@@ -70,11 +70,11 @@ figure = "cells_moved"
 max    = 0
 
 # The eight port nets, the four clusters' tie nets and the sixteen new nets
-# are routed again, and five scan_en nets keep their wires and gain pins.
+# are routed again, and four scan_en nets gain pins.
 [[goal]]
 figure = "nets_rerouted"
-min    = 33
-max    = 33
+min    = 32
+max    = 32
 
 # Reserved byte of every weight segment
 [[allow]]

@@ -58,7 +58,7 @@ net scan_chain_end_5
 net scan_out_gate_5
 connect output2326 Y scan_chain_end_5
 connect spare_c06_nand2_1 A scan_chain_end_5
-connect spare_c06_nand2_1 B net2663
+connect spare_c06_nand2_1 B net2664
 connect spare_c06_nand2_1 Y scan_out_gate_5
 connect spare_c06_inv_1 A scan_out_gate_5
 connect spare_c06_inv_1 Y scan_out[5]

@@ -91,15 +91,22 @@
  if {[llength $rerouted]} {
      set wires_routed [def_wires $RESULTS_DIR/5_route.def]
      set wires_eco    [def_wires $RESULTS_DIR/5_2_eco.def]
-@@ -392,6 +416,19 @@
+@@ -392,6 +416,26 @@
              lappend shifted $name
          }
      }
 +
-+    # Metal layer and via of every wire line that only one side holds
++    # Metal layer and via of every wire line that only one side holds, and
++    # how much of its old wire each net that kept its wires still has
++    set kept_lines {}
 +    foreach name $rerouted {
 +        set before [expr {[dict exists $wires_routed $name] ? [split [dict get $wires_routed $name] \n] : {}}]
 +        set after  [expr {[dict exists $wires_eco $name] ? [split [dict get $wires_eco $name] \n] : {}}]
++        if {$name in $kept_wires} {
++            set old [lsearch -all -inline -not $before {}]
++            set still [llength [lmap line $old { expr {$line in $after ? $line : [continue]} }]]
++            dict set kept_lines $name "$still of [llength $old]"
++        }
 +        foreach line [concat $before $after] {
 +            if {($line in $before) == ($line in $after)} continue
 +            set line [string trim $line]
@@ -111,13 +118,13 @@
  }
  
  # ---- Report -------------------------------------------------------------------
-@@ -455,7 +492,10 @@
+@@ -455,7 +499,10 @@
          }
      }
      lappend lines "" "Nets routed again: [llength $rerouted]"
 -    foreach name $rerouted { lappend lines "  $name" }
 +    foreach name $rerouted {
-+        lappend lines [expr {$name in $kept_wires ? "  $name (wires kept, new pins joined)" : "  $name"}]
++        lappend lines [expr {$name in $kept_wires ? "  $name (kept [dict get $kept_lines $name] wire lines, new pins joined)" : "  $name"}]
 +    }
 +    lappend lines "" "Layers and vias whose wires changed: [join $changed_layers { }]"
      lappend lines "" "Other nets whose wires the router changed: [llength $shifted]"

@@ -93,7 +93,9 @@ proc nearest_enable {point} {
 
 # Each chain's port buffer feeds a NAND with scan_en and an inverter, which
 # then drives the port. The gate takes the cluster nearest to the port buffer
-# that still has both functions free.
+# that still has both functions free. The NANDs of one cluster share the
+# scan_en net nearest to the first of them, so that no more nets change.
+set cluster_enable [dict create]
 set lines [list \
     "# Written by make eco-changes (eco/release_1_1/spares.tcl) from the" \
     "# release 1.0 routed layout; not edited by hand." \
@@ -122,7 +124,10 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     dict set free $cluster nand [lrange $nand_list 1 end]
     dict set free $cluster inverter [lrange $inverter_list 1 end]
     lassign $nand_pins data_pin enable_pin
-    set enable [nearest_enable [centre [$block findInst $nand]]]
+    if {![dict exists $cluster_enable $cluster]} {
+        dict set cluster_enable $cluster [nearest_enable [centre [$block findInst $nand]]]
+    }
+    set enable [dict get $cluster_enable $cluster]
 
     set chain_net "scan_chain_end_$chain"
     set gate_net  "scan_out_gate_$chain"

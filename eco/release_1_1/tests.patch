@@ -82,7 +82,7 @@
      end
 --- a/scripts/four_state.sv
 +++ b/scripts/four_state.sv
-@@ -39,10 +39,10 @@
+@@ -39,10 +39,11 @@
  
      always #(PERIOD_NS / 2) clk = ~clk;
  
@@ -93,11 +93,12 @@
 +    // Once the chains are stitched, scan_en is 0 from the start, because a
 +    // scan flip-flop whose SE is unknown takes an unknown value whatever its
 +    // D, and no reset could act. scan_out is gated by scan_en, so it counts
-+    // among the control outputs, and the run holds that scan_en stays 0.
++    // among the control outputs and must be 0 at every edge, from before the
++    // reset on. The run also holds its own premise that scan_en stays 0.
      bit          stitched;
      logic [11:0] control;
  
-@@ -53,7 +53,13 @@
+@@ -53,7 +54,16 @@
          end
      end
  
@@ -107,6 +108,9 @@
 +    always @(posedge clk) begin
 +        if (stitched && scan_en !== 1'b0) begin
 +            $error("FOUR_STATE scan_en is %b in a functional run", scan_en);
++        end
++        if (stitched && scan_out !== '0) begin
++            $error("FOUR_STATE scan_out is %b with scan_en low", scan_out);
 +        end
 +    end
  
@@ -122,4 +126,70 @@
 +# The stitched netlist runs with scan_en low from the start.
  four-state-final: $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODEL) scripts/four_state.sv
  	$(call four_state_run,final,$(CELL_MODELS) $(SRAM_MODEL) $<,+stitched)
+ 
+--- a/scripts/check_layout.tcl
++++ b/scripts/check_layout.tcl
+@@ -253,6 +253,22 @@
+     return $found
+ }
+ 
++# A chain also passes the NAND2 of its scan_out gate, whose other input is
++# driven from scan_en.
++proc gated_by_scan_en {iterm} {
++    set inst [$iterm getInst]
++    if {![string match NAND2* [[$inst getMaster] getName]]} { return "" }
++    foreach other [$inst getITerms] {
++        if {$other eq $iterm || ![$other isInputSignal]} continue
++        set net [$other getNet]
++        if {$net eq "NULL" || ![driven_from_port $net scan_en]} { return "" }
++    }
++    foreach output [$inst getITerms] {
++        if {[$output isOutputSignal]} { return [$output getNet] }
++    }
++    return ""
++}
++
+ proc reaches_port {net port} {
+     set queue [list $net]
+     while {[llength $queue]} {
+@@ -261,7 +277,9 @@
+             if {[$bterm getName] eq $port} { return 1 }
+         }
+         foreach iterm [$current getITerms] {
+-            if {[$iterm isInputSignal] && [set out [passes_through [$iterm getInst]]] ne ""} { lappend queue $out }
++            if {![$iterm isInputSignal]} continue
++            if {[set out [passes_through [$iterm getInst]]] ne ""} { lappend queue $out }
++            if {[set out [gated_by_scan_en $iterm]] ne ""} { lappend queue $out }
+         }
+     }
+     return 0
+@@ -331,14 +349,17 @@
+ 
+ # ---- Spare cells --------------------------------------------------------------
+ 
+-# Each cluster of the settings must be whole, every spare apart from the
+-# clock tree, and none in the keep-out.
++# Each cluster of the settings must be whole, every spare gate apart from
++# the clock tree, and none in the keep-out. The gates that a change has put
++# to use still count among the cluster's cells.
+ set expected [expr {[tcl::mathop::+ {*}[dict values $SPARE_CLUSTERS]] * \
+     [tcl::mathop::+ {*}[lmap {kind cell copies} $SPARE_MIX { set copies }]]}]
+ set spares 0
++set in_use 0
+ set faults {}
+ foreach inst [$block getInsts] {
+-    if {![is_spare $inst]} continue
++    if {![regexp {^spare_c[0-9]+_} [$inst getName]] || [string match TIE* [[$inst getMaster] getName]]} continue
++    if {![is_spare $inst]} { incr in_use }
+     incr spares
+     if {[overlaps [corners [$inst getBBox]] $keepout]} { lappend faults "[$inst getName] in the keep-out" }
+     foreach iterm [$inst getITerms] {
+@@ -348,7 +369,7 @@
+ }
+ if {$spares != $expected} { lappend faults "$spares spare cells, not $expected" }
+ check "spare cells" [expr {![llength $faults]}] \
+-    [expr {[llength $faults] ? [lrange $faults 0 4] : "$spares gates in [tcl::mathop::+ {*}[dict values $SPARE_CLUSTERS]] clusters, clear of chains, clock and keep-out"}]
++    [expr {[llength $faults] ? [lrange $faults 0 4] : "$spares gates in [tcl::mathop::+ {*}[dict values $SPARE_CLUSTERS]] clusters, $in_use in use, clear of chains, clock and keep-out"}]
+ 
+ # ---- Routing layers -----------------------------------------------------------
  
