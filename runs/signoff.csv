@@ -19,3 +19,23 @@ maunder_gemv,setup_slack_ns,0.029103
 maunder_gemv,synth_cells,19900
 maunder_gemv,timed_endpoints,34126
 maunder_gemv,wire_length_um,202093
+maunder_gemv-1.1,bench_bubble_end_ns,1505.13
+maunder_gemv-1.1,bench_bubble_start_ns,422.979
+maunder_gemv-1.1,bench_cycles,2385
+maunder_gemv-1.1,bench_full_end_ns,2194.88
+maunder_gemv-1.1,bench_full_start_ns,295.003
+maunder_gemv-1.1,bench_nonzeros_per_cycle,63.5
+maunder_gemv-1.1,bench_stall_end_ns,1706.5
+maunder_gemv-1.1,bench_stall_start_ns,671.403
+maunder_gemv-1.1,cell_area_um2,4272.77
+maunder_gemv-1.1,core_area_um2,17852.4
+maunder_gemv-1.1,die_area_um2,19035.4
+maunder_gemv-1.1,excepted_endpoints,8
+maunder_gemv-1.1,exceptions,2
+maunder_gemv-1.1,hold_slack_ns,0.008485
+maunder_gemv-1.1,period_ns,0.941
+maunder_gemv-1.1,power_mw,69.6711
+maunder_gemv-1.1,setup_slack_ns,0.029103
+maunder_gemv-1.1,synth_cells,19900
+maunder_gemv-1.1,timed_endpoints,34126
+maunder_gemv-1.1,wire_length_um,202768

@@ -1474,6 +1474,16 @@ set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin 
 set_output_delay 470.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {weights.entry[1].low_q[2]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
 set_output_delay 0.000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {weights.entry[1].low_q[2]$_DFF_P_/CLK}] [get_ports {wgt_tready}]
 set_output_delay 375.000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {weights.entry[1].low_q[2]$_DFF_P_/CLK}] [get_ports {wgt_tready}]
+set_false_path\
+    -from [get_ports {scan_en}]\
+    -to [list [get_ports {scan_out[0]}]\
+           [get_ports {scan_out[1]}]\
+           [get_ports {scan_out[2]}]\
+           [get_ports {scan_out[3]}]\
+           [get_ports {scan_out[4]}]\
+           [get_ports {scan_out[5]}]\
+           [get_ports {scan_out[6]}]\
+           [get_ports {scan_out[7]}]]
 ###############################################################################
 # Environment
 ###############################################################################
