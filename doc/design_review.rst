@@ -8,8 +8,9 @@ Maunder-GEMV design review
 The plan was reviewed against the requirements before design work, in one
 round of three independent readings: ordinary operation; limits, errors and
 mode changes; and budgets. A second reading of the plan added three cases
-(R1 to R3), and a reading of the signed-off block for hand-off added four
-more (H1 to H4). Each finding gives the failing case, its severity, the fix now in
+(R1 to R3), a reading of the signed-off block for hand-off added four
+more (H1 to H4), and a reading of the plan of release 1.1, the metal-only
+change that gates ``scan_out``, added nine (E1 to E9). Each finding gives the failing case, its severity, the fix now in
 the specification or the reason for none, and the test or run that covers it.
 Testbench runs are named by their plusargs.
 
@@ -155,3 +156,72 @@ findings are listed in the following table.
      - Each mutant is proved against the RTL from reset by the equivalence checker, with the SRAM model read as logic wherever the mutant can change an SRAM's pins. All four proofs end undecided, so the four stay open with their reasons. No test was added, because by the same reasoning none is visible at the ports.
      - ``make survivors`` (four open), ``make survivors-case`` (a caught mutant found not equivalent), run r08
 
+5. Release 1.1 reading
+======================
+
+The plan of release 1.1 (design specification, section 9.1, the interface
+specification's Scan section, the change list, the patches and the sign-off
+configuration) was read against the requirements by a reading that had no
+part in it, with the release 1.0 and release 1.1 layouts and their timing at
+SS and FF. The findings are listed in the following table. None showed a
+timing violation on the layout of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - Functional constraints that hold ``scan_en`` at 0 by case analysis drop every path of ``scan_en``. Release 1.0 times it to 6,608 scan-enable and test-enable pins, the worst with 50.85 ps of setup at SS (an SRAM clock gate's ``SE``) and 35.61 ps of hold at FF, and no later change would be checked there.
+     - serious
+     - Only the path from ``scan_en`` to ``scan_out`` is set false in functional mode, with its reason. ``scan_en`` keeps its 470 ps budget to the scan flip-flops and test enables, and the chain ends to ``scan_out`` stay timed.
+     - Sign-off slack, func, run r11
+   * - E2
+     - The path from ``scan_en`` to ``scan_out``, which the tester meets at the first unload bit after a capture, is timed in neither mode, since shift holds ``scan_en`` at 1 and functional mode sets the path false. The documents claimed that shift times it.
+     - moderate
+     - An own check times the path with ``scan_en`` free in the shift constraints and the 3 ns budgets outside both ports. The timing models carry it as a combinational arc.
+     - ``make scan-enable``, ``make scan-enable-case``, run r11
+   * - E3
+     - The layout check fails on the changed layout: its chain trace stops at the gate's ``NAND2``, and it counts 204 spare gates against 220.
+     - moderate
+     - The check of release 1.1 passes a ``NAND2`` whose other input is driven from ``scan_en``, and counts the cluster's gates in use among its cells.
+     - ``make check-layout`` of release 1.1, run r11
+   * - E4
+     - The ECO report said that every net that only gained pins kept its wires, while the router rebuilt most of ``net2655``.
+     - minor
+     - The report gives, for each such net, how many of its old wire lines stayed (35 of 148 for ``net2655``).
+     - The ECO report, run r11
+   * - E5
+     - The two ``NAND2`` gates of cluster ``c06`` took two ``scan_en`` nets 0.3 um apart, so one net more than needed was routed again.
+     - minor
+     - The gates of one cluster share one ``scan_en`` net, and 32 nets are routed again instead of 33.
+     - Frozen check's ``nets_rerouted`` goal, run r11
+   * - E6
+     - The plan said that only short nets near the east edge change, while chains 4 to 7 run 52 to 60 um to their clusters and back. The port of chain 6 then sees 17 fF, and the timing budget section still said that every port meets a register next to its pin.
+     - minor
+     - The design specification gives the lengths, the transition of 221 ps against the limit of 320 ps, and the gated ``scan_out`` in its budget section.
+     - Sign-off electrical and slack, run r11
+   * - E7
+     - Once ``views/`` holds the views of release 1.1, nothing holds release 1.0's views equal to its release notes.
+     - moderate
+     - ``make release-1.0-checksums`` holds release 1.0's GDS, netlist, parasitics and five kept views equal to the release notes in every ``make signoff``, and release 1.0's sign-off no longer compares ``views/``.
+     - ``make signoff``, run r12
+   * - E8
+     - The integration notes did not say what the chip's constraints and test program must change: the functional false path or a hold of ``scan_en``, a test mode with ``scan_en`` free for the switch between capture and shift, and the strobe of the first unload bit.
+     - moderate
+     - The integration notes state the three rules (section 7).
+     - Integration notes
+   * - E9
+     - The four-state run checked that ``scan_en`` stays 0, which it drives itself, so that check can never fail.
+     - minor
+     - The run of the final netlist also requires ``scan_out`` to be 0 at every edge, from before the reset on, and fails on release 1.0's netlist. The ``scan_en`` check stays as a guard of the run's own premise.
+     - ``make four-state`` of release 1.1, run r11
+   * - \-
+     - The equivalence checks hold ``scan_en`` at 0, so a gate whose ``scan_en`` input stayed on its tie net would pass them, and the frozen and timing checks too.
+     - no fault
+     - The scan shift simulation sends every chain through its gate with ``scan_en`` at 1. Such a gate would hold its port at 0 and fail the comparison from the chain's first known bit on. This follows by reasoning, as no such layout was built, and the run was seen to fail on release 1.0's ungated netlist.
+     - ``make scan-shift`` of release 1.1, run r11
