@@ -24,4 +24,6 @@ r06  views, release bars            sign-off, PASS  +31.2     0         +8.2    
 r07  final rebuild, release bars    sign-off, PASS  +31.2     0         +8.2       0         0    4,239       23,645  0
 r08  spares, ECO stage, models      sign-off, PASS  +29.1     0         +8.5       0         0    4,273       24,138  240
 r09  release 1.0, release bars      sign-off, PASS  +29.1     0         +8.5       0         0    4,273       24,138  240
+r10  release 1.0 from its commit    sign-off, PASS  +29.1     0         +8.5       0         0    4,273       24,138  240
+r11  release 1.1, scan_out gate     sign-off, PASS  +29.1     0         +8.5       0         0    4,273       24,138  240
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========  ======  ======
