@@ -1,9 +1,140 @@
-==================================
-Maunder-GEMV release notes, 1.0
-==================================
+==========================
+Maunder-GEMV release notes
+==========================
 
-1. Release
+1. Release 1.1
+==============
+
+Release 1.1 of ``maunder_gemv`` is the block built from commit ``83bcefb``.
+It is release 1.0's layout with one metal-only change, made by the ECO
+stage from spare gates: each ``scan_out[c]`` is the last stage of chain c
+gated by ``scan_en``, so it is 0 whenever ``scan_en`` is 0 (interface
+specification, Scan section). A clean rebuild of that commit with ``make
+signoff`` rebuilt release 1.0 with the checksums of section 7, gave SIGNOFF
+PASS on it, built the change and gave SIGNOFF PASS on release 1.1, and both
+passed against the release bars, with every check of the project passing on
+both (run r12). The limits are those of release 1.0.
+
+2. Change
+=========
+
+The gate of each chain is a ``NAND2x1`` of the port buffer's output and
+``scan_en`` and an ``INVx1`` that drives the port, two chains to a cluster
+of spares (design specification, section 9.1). The change is given in the
+following table, as the frozen check of the sign-off counts it against
+release 1.0's final layout.
+
+==================================== ======================================
+Item                                 Release 1.1 against release 1.0
+==================================== ======================================
+Cells added, removed, moved, resized 0, 0, 0, 0
+Spare gates put to use               16 of 220, in clusters c05, c15, c06, c14
+Nets routed again                    32
+Layers with changed wires            M1 to M6, and V1 to V5
+Unchanged                            ports, pins and their order, outline,
+                                     placement, base layers, clock tree,
+                                     V6, M7, V7, M8, V8, M9, V9
+==================================== ======================================
+
+The functional constraints set the path from ``scan_en`` to ``scan_out``
+false, because functional mode holds ``scan_en`` at 0. The timing models
+gain a combinational arc from ``scan_en`` to each ``scan_out`` for the
+chip's scan timing, and the first unload bit after a capture is taken only
+once ``scan_en`` has risen. The integration notes (sections 2 and 7) give
+what the chip's constraints and test program must change.
+
+3. Figures
 ==========
+
+The main figures of release 1.1 (run r12) are given in the following table,
+beside those of release 1.0.
+
+==================================== ==================== ====================
+Figure                               Release 1.0          Release 1.1
+==================================== ==================== ====================
+Setup slack, func at SS              +29.1 ps             +29.1 ps
+Hold slack, func at FF               +8.5 ps              +8.5 ps
+Setup slack, shift at SS             +6,533.1 ps          +6,532.9 ps
+clk to scan_out, func setup at SS    +168.9 ps            +56.3 ps
+scan_en to scan_out in shift         no path              +3,656.3 ps setup, +123.5 ps hold
+Static IR drop                       1.42% (9.9 mV)       1.42% (9.9 mV), estimate
+Power at TT, full load               69.7 mW              69.7 mW
+Stalled and bubble power             7.0% and 7.0%        7.0% and 7.0%
+Router and DRC markers               0, 0                 0, 0
+==================================== ==================== ====================
+
+4. Views
+========
+
+The views of release 1.1 and their SHA-256 are given in the following
+table. The files kept in ``views/`` equal these, and the sign-off of release
+1.1 holds them equal to a rebuild. The abstract and the shift constraints
+equal those of release 1.0 byte for byte, since pins, outline and blocked
+layers are unchanged. The timing models and the functional constraints
+differ in the arcs and the false path of ``scan_out``.
+
+=========================== ============ ==================================================================
+View                        Kept         SHA-256
+=========================== ============ ==================================================================
+``maunder_gemv.gds``        build only   ``c4d0b4b3ad4efdc24847b832f6e8a9a63f758da7332409e248e109cbed996a34``
+``maunder_gemv.lef``        ``views/``   ``6432bdeb5ff1ac2b9e2bf155d78b55daba4c90a422593b407cad708da05b6624``
+``maunder_gemv_SS.lib``     ``views/``   ``095b39dfa399d467b838e3d806b4856f6de98109db245df5cf855ef09d9b796d``
+``maunder_gemv_FF.lib``     ``views/``   ``8cc22e72d92c121a7ede627f90aae35d8828b7be02fb88be9273bcae3844b1fa``
+``maunder_gemv.v``          build only   ``184f2caaa155423f04bfe3c7ef6a665fd2bb3652cd2151fdad41f89cafaf48b4``
+``maunder_gemv.spef``       build only   ``f51b7e4160aedd5e59b01ded25189800d33def7273a27160617601cc625981e3``
+``maunder_gemv_func.sdc``   ``views/``   ``f87007be9e7c14db673898d8f3301affa8b7684713170876d3be6897735c8118``
+``maunder_gemv_shift.sdc``  ``views/``   ``7aa1808f495594d7627a726158635ec97d1518eddcbb42bb8c58bd8c6ba526ad``
+=========================== ============ ==================================================================
+
+5. Known limitations
+====================
+
+* The SRAM has a typical timing view and no layout in the kit. Figures on
+  SRAM paths, the SRAMs' power and the static drop are estimates, and DRC
+  and LVS take the macro as a black box.
+* DRC covers 42 of the die's 208 windows in each run. 129 further draws on
+  the release 1.1 layout, each passing with 0 markers, reached 202 windows,
+  and the six others (10,3 5,5 10,5 2,11 10,12 10,15) hold the same shapes
+  as in release 1.0, whose 182 further draws reached them (run r12).
+* The equivalence checks hold ``scan_en`` at 0 and so prove only the
+  functional side of the gate. Its shift side rests on the scan shift
+  simulation, and the path from ``scan_en`` to ``scan_out`` on the project's
+  own check (``make scan-enable``), as the sign-off holds ``scan_en``
+  constant in both modes.
+* The timing models are compared with the block at the nominal point and at
+  the four outer points of every table. Between index points they can be
+  short of the block by up to 0.28 ps, and the minimum period, pulse width,
+  clock tree tables and output transitions are not compared (integration
+  notes, section 2.2). ``scan_out``'s transition tables reach 567 ps at their
+  largest load of 46.08 fF, beyond the 320 ps limit, as the writer gives
+  them.
+* One mutant of the sign-off's draw with seed 5 survives the testbench, and
+  only reasoning holds that it cannot be seen at the ports (run r12).
+* The ECO stage's repairs have run only on trials with tightened
+  constraints (run r12). Its slew and load repair left setup and hold broken
+  there, because each repair runs once, and the stage then stopped with the
+  violations listed.
+
+6. Open items
+=============
+
+* The chip's integration owner has not accepted the views.
+* The figures that rest on the SRAM's typical-only view stay estimates until
+  the memory's own views at SS and FF are available.
+
+7. Release 1.0
+==============
+
+Release 1.0 stays buildable from these sources: ``make signoff`` rebuilds it
+first, and ``make release-1.0-checksums`` holds its GDS, netlist,
+parasitics and five kept views equal to the checksums below. Its notes
+follow as released, but for one change of fact: ``views/`` now holds the
+views of release 1.1, so release 1.0's views are kept only in a build.
+The windows of all 182 further DRC draws of release 1.0 were listed since,
+and they reached 207 of its 208 windows, all but 8,14 (run r12).
+
+7.1 Release
+-----------
 
 Release 1.0 of ``maunder_gemv`` is the block built from commit ``22e4658``.
 A clean rebuild of that commit with ``make signoff`` gave SIGNOFF PASS, and
@@ -12,8 +143,8 @@ of the project passing (run r09). The limits are the specification's, with
 the cell bar at 40,000 and the outline frozen with the RTL as a goal of at
 most 19,036 um2 of die. The RTL has been frozen since commit ``ba22a27``.
 
-2. Design
-=========
+7.2 Design
+----------
 
 The block multiplies a 2:4-sparse INT4 weight matrix, streamed on a 512-bit
 AXI4-Stream port, by an INT8 activation vector held in eight 256x64 SRAMs,
@@ -45,8 +176,8 @@ and filler, and rewrites the timing models so that every arc carries the
 block's own derates. The design specification and the integration notes
 describe each.
 
-3. Views
-========
+7.3 Views
+---------
 
 The views of the release build and their SHA-256 are given in the
 following table. The files kept in ``views/`` equal these, and the sign-off
@@ -70,8 +201,8 @@ The reference model is the package ``gemv_model`` in
 ``model/gemv_model.sv``. The integration notes say how each view is built
 and what the chip supplies.
 
-4. Known limitations
-====================
+7.4 Known limitations
+---------------------
 
 * The SRAM has a typical timing view and no layout in the kit. Figures on
   SRAM paths, the SRAMs' power and the static drop are estimates, and DRC
@@ -96,8 +227,8 @@ and what the chip supplies.
   an earlier layout, and its hold, slew and load repairs on none.
 * ``scan_out`` is undefined in functional mode.
 
-5. Open items
-=============
+7.5 Open items
+--------------
 
 * The chip's integration owner has not accepted the views.
 * The figures that rest on the SRAM's typical-only view stay estimates until

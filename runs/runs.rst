@@ -26,4 +26,5 @@ r08  spares, ECO stage, models      sign-off, PASS  +29.1     0         +8.5    
 r09  release 1.0, release bars      sign-off, PASS  +29.1     0         +8.5       0         0    4,273       24,138  240
 r10  release 1.0 from its commit    sign-off, PASS  +29.1     0         +8.5       0         0    4,273       24,138  240
 r11  release 1.1, scan_out gate     sign-off, PASS  +29.1     0         +8.5       0         0    4,273       24,138  240
+r12  release 1.1, release bars      sign-off, PASS  +29.1     0         +8.5       0         0    4,273       24,138  240
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========  ======  ======
