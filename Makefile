@@ -336,3 +336,4 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_INPUTS)
 .PHONY: views
 
 include eco/eco.mk
+include grade_1250/grade.mk

@@ -1,0 +1,55 @@
+# ------------------------------------------------------------------------------
+# grade.mk    The 1,250 MHz grade, built from release 1.1's sources
+# ------------------------------------------------------------------------------
+
+# The grade is release 1.1's block at 800 ps. Its sources are a copy of this
+# tree with release 1.1's patches, then the grade's own design file and
+# functional constraints in place of release 1.0's, and the grade's flow
+# patch. The tree itself keeps building releases 1.0 and 1.1 unchanged.
+GRADE_NAME    := grade_1250
+GRADE_DIR     := grade_1250
+GRADE_BUILD   := build/$(GRADE_NAME)
+GRADE_STAGING := $(GRADE_BUILD)/staging
+GRADE_SOURCE  := $(GRADE_BUILD)/source
+GRADE_RESULTS := $(abspath $(GRADE_BUILD))/$(DESIGN)
+GRADE_CONFIG  := signoff/$(DESIGN)_1250.toml
+GRADE_PATCHES := $(GRADE_DIR)/flow.patch
+
+# Grade file, and the name it takes in the copy
+GRADE_OVERLAY := design_1250.json:design.json constraints/func_1250.sdc:constraints/func.sdc
+
+# ---- Copy of the sources ------------------------------------------------------
+
+# The copy is staged and then synchronised by content, so that files which
+# did not change keep their dates and make rebuilds only what depends on
+# the others.
+grade-source:
+	rm -rf $(GRADE_STAGING) && mkdir -p $(GRADE_STAGING) $(GRADE_SOURCE) $(GRADE_RESULTS)
+	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(GRADE_STAGING)
+	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -s -d $(GRADE_STAGING) -p1 < $$patch || exit 1; done
+	for pair in $(GRADE_OVERLAY); do cp $${pair%%:*} $(GRADE_STAGING)/$${pair##*:} || exit 1; done
+	rsync -rlc --delete $(GRADE_STAGING)/ $(GRADE_SOURCE)/
+	rm -rf $(GRADE_STAGING)
+
+.PHONY: grade-source
+
+# ---- Layout and checks of the copy --------------------------------------------
+
+GRADE_MAKE = REPAIR_HOOK=tools/grade_repair.tcl $(MAKE) -C $(GRADE_SOURCE) RESULTS_DIR=$(GRADE_RESULTS)
+
+grade-synth grade-place grade-cts grade-route: grade-%: grade-source
+	$(GRADE_MAKE) $*
+
+grade: grade-source
+	$(GRADE_MAKE) final gds
+
+grade-views: grade
+	$(GRADE_MAKE) $(addprefix $(GRADE_RESULTS)/views/,$(notdir $(VIEW_FILES))) views
+
+grade-checks: grade
+	status=0; \
+	$(GRADE_MAKE) -k checks check-layout model-compare || status=1; \
+	$(GRADE_MAKE) check-layout LAYOUT_CHECK_DEF=$(GRADE_RESULTS)/6_final.def || status=1; \
+	exit $$status
+
+.PHONY: grade-synth grade-place grade-cts grade-route grade grade-views grade-checks

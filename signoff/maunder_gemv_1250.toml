@@ -1,0 +1,69 @@
+# ============================================================================
+# maunder_gemv_1250.toml  Sign-off configuration of the 1,250 MHz grade
+# ============================================================================
+
+include = ["signoff/maunder_gemv_1250.limits.toml", "signoff/bumps.toml"]
+design  = "design_1250.json"
+
+# Layout of the grade, its patched sources, and release 1.1's final layout
+[vars]
+results  = "build/grade_1250/maunder_gemv"
+source   = "build/grade_1250/source"
+released = "build/release_1_1/maunder_gemv"
+
+[files]
+synth = "$results/1_synth.v"
+def   = "$results/6_final.def"
+gds   = "$results/6_final.gds"
+
+# Full-load window of the workload run, bubble-free on both streams
+[power]
+workload = "test=workload"
+from_ns  = "full_start_ns"
+to_ns    = "full_end_ns"
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func_1250.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# Scan chains are stitched after placement. scan_out is gated by scan_en, so
+# with scan_en low it is compared with the RTL's 0.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# Drop-in footprint: the ports, their pins and order, the outline and the top
+# of the grid are those of release 1.1's final layout.
+[frozen]
+start  = "$released/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "the grade replaces release 1.1 in the chip's floorplan without a change there"
+
+# Reserved byte of every weight segment
+[[allow]]
+what   = "unread_input"
+names  = ["wgt_tdata[56]", "wgt_tdata[57]", "wgt_tdata[58]", "wgt_tdata[59]", "wgt_tdata[60]",
+          "wgt_tdata[61]", "wgt_tdata[62]", "wgt_tdata[63]", "wgt_tdata[120]", "wgt_tdata[121]",
+          "wgt_tdata[122]", "wgt_tdata[123]", "wgt_tdata[124]", "wgt_tdata[125]", "wgt_tdata[126]",
+          "wgt_tdata[127]", "wgt_tdata[184]", "wgt_tdata[185]", "wgt_tdata[186]", "wgt_tdata[187]",
+          "wgt_tdata[188]", "wgt_tdata[189]", "wgt_tdata[190]", "wgt_tdata[191]", "wgt_tdata[248]",
+          "wgt_tdata[249]", "wgt_tdata[250]", "wgt_tdata[251]", "wgt_tdata[252]", "wgt_tdata[253]",
+          "wgt_tdata[254]", "wgt_tdata[255]", "wgt_tdata[312]", "wgt_tdata[313]", "wgt_tdata[314]",
+          "wgt_tdata[315]", "wgt_tdata[316]", "wgt_tdata[317]", "wgt_tdata[318]", "wgt_tdata[319]",
+          "wgt_tdata[376]", "wgt_tdata[377]", "wgt_tdata[378]", "wgt_tdata[379]", "wgt_tdata[380]",
+          "wgt_tdata[381]", "wgt_tdata[382]", "wgt_tdata[383]", "wgt_tdata[440]", "wgt_tdata[441]",
+          "wgt_tdata[442]", "wgt_tdata[443]", "wgt_tdata[444]", "wgt_tdata[445]", "wgt_tdata[446]",
+          "wgt_tdata[447]", "wgt_tdata[504]", "wgt_tdata[505]", "wgt_tdata[506]", "wgt_tdata[507]",
+          "wgt_tdata[508]", "wgt_tdata[509]", "wgt_tdata[510]", "wgt_tdata[511]"]
+reason = "bits 63..56 of each weight segment are reserved and ignored"
