@@ -46,10 +46,45 @@ grade: grade-source
 grade-views: grade
 	$(GRADE_MAKE) $(addprefix $(GRADE_RESULTS)/views/,$(notdir $(VIEW_FILES))) views
 
+# The layout check also holds the pins and outline to release 1.1's kept
+# abstract.
+GRADE_LAYOUT_CHECK = RELEASED_LEF=views/$(DESIGN).lef $(GRADE_MAKE) check-layout
+
+grade-check-layout: grade-source
+	$(GRADE_LAYOUT_CHECK)
+
 grade-checks: grade
 	status=0; \
-	$(GRADE_MAKE) -k checks check-layout model-compare || status=1; \
-	$(GRADE_MAKE) check-layout LAYOUT_CHECK_DEF=$(GRADE_RESULTS)/6_final.def || status=1; \
+	$(GRADE_MAKE) -k checks model-compare || status=1; \
+	$(GRADE_LAYOUT_CHECK) || status=1; \
+	$(GRADE_LAYOUT_CHECK) LAYOUT_CHECK_DEF=$(GRADE_RESULTS)/6_final.def || status=1; \
 	exit $$status
 
-.PHONY: grade-synth grade-place grade-cts grade-route grade grade-views grade-checks
+.PHONY: grade-synth grade-place grade-cts grade-route grade grade-views grade-check-layout grade-checks
+
+# ---- Continuous integration ---------------------------------------------------
+
+# The grade's sources, bench, coverage and mutants; its bench in the team's
+# simulator; its flow through global placement and stitching with the flow
+# checks and the proof that the netlist equals the RTL; the early sign-off of
+# that layout; the layout check with the pins against release 1.1's; and the
+# four-state run after reset.
+ci-grade-function:
+	signoff run $(GRADE_CONFIG) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/grade_function
+
+ci-grade-bench-sim: grade-source
+	$(GRADE_MAKE) bench-sim
+
+ci-grade-flow: grade-source
+	$(GRADE_MAKE) ci-flow
+
+ci-grade-early: ci-grade-flow
+	signoff run $(GRADE_CONFIG) -j $(CI_CORES) --early $(GRADE_RESULTS)/3_2_scan.def --out $(CI_DIR)/grade_early
+
+ci-grade-layout: grade-source
+	$(GRADE_LAYOUT_CHECK)
+
+ci-grade-four-state: grade-source
+	$(GRADE_MAKE) four-state-rtl four-state-synth
+
+.PHONY: ci-grade-function ci-grade-bench-sim ci-grade-flow ci-grade-early ci-grade-layout ci-grade-four-state
