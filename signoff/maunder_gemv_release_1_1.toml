@@ -28,7 +28,9 @@ to_ns    = "full_end_ns"
 name  = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
-# Functional mode holds scan_en low by case analysis
+# Functional mode sets the path from scan_en through the scan_out gates false;
+# scan_en keeps its budget to the scan flip-flops and the clock gates' test
+# enables
 [[mode]]
 name = "func"
 sdc  = ["$source/constraints/func.sdc"]
