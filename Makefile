@@ -157,8 +157,8 @@ signoff/bumps.toml: $(RESULTS_DIR)/2_5_pdn.def scripts/bump_sources.py
 # Release 1.0 from a clean build folder, with the whole sign-off of that
 # folder, the project's own checks, the hand-off views and the comparison of
 # their timing models with the block; then release 1.1, the ECO on that
-# layout, with the same. All run even if one fails. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# layout, and the 1,250 MHz grade, each with the same. All run even if one
+# fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff:
 	$(MAKE) clean
 	$(MAKE) final signoff/bumps.toml
@@ -170,6 +170,9 @@ signoff:
 	$(MAKE) release-1.1-views || status=1; \
 	signoff run $(ECO_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) release-1.1-checks || status=1; \
+	$(MAKE) grade-views || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) grade-checks || status=1; \
 	exit $$status
 
 .PHONY: signoff
@@ -263,7 +266,7 @@ eco-case: $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def
 .PHONY: eco-case
 
 clean:
-	rm -rf $(RESULTS_DIR) $(ECO_BUILD)
+	rm -rf $(RESULTS_DIR) $(ECO_BUILD) $(GRADE_BUILD)
 
 .PHONY: clean
 

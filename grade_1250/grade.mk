@@ -62,6 +62,24 @@ grade-checks: grade
 
 .PHONY: grade-synth grade-place grade-cts grade-route grade grade-views grade-check-layout grade-checks
 
+# ---- Kept views ---------------------------------------------------------------
+
+# The grade's abstract, timing models and constraints stand in views/ beside
+# release 1.1's, under the level's name; the top cell keeps the block's.
+GRADE_KEPT_VIEWS := $(subst $(DESIGN),$(DESIGN)_1250,$(KEPT_VIEWS))
+
+grade-views-keep: grade-views
+	for view in $(KEPT_VIEWS); do cp $(GRADE_RESULTS)/views/$$view views/$$(echo $$view | sed 's/^$(DESIGN)/$(DESIGN)_1250/'); done
+
+# Differences of the grade's abstract from release 1.1's, beyond the
+# writer's own comment line
+grade-lef-compare: grade-views
+	diff <(grep -v '^#' views/$(DESIGN).lef) <(grep -v '^#' $(GRADE_RESULTS)/views/$(DESIGN).lef) \
+	    && echo "the grade's abstract equals release 1.1's" \
+	    || { echo "the grade's abstract differs from release 1.1's where listed above"; exit 1; }
+
+.PHONY: grade-views-keep grade-lef-compare
+
 # ---- Continuous integration ---------------------------------------------------
 
 # The grade's sources, bench, coverage and mutants; its bench in the team's
