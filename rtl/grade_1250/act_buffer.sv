@@ -55,12 +55,18 @@ module act_buffer (
     // Input skid buffer control
     // ------------------------------------------------------------------------
 
-    logic [1:0]   count_q;
-    logic         write_pointer_q;
-    logic         read_pointer_q;
+    // The handshake is registered at the pin, and a beat transferred at one
+    // edge is counted at the next. Only the entries' clock gate sees the port.
+    logic         valid_q;
+    logic         ready_q;
     logic         push;
     logic         pop;
+    logic [1:0]   count_q;
+    logic [2:0]   write_pointer_q;
+    logic [2:0]   read_pointer_q;
+    logic [2:0]   write_slot;
     logic [1:0]   count_next;
+    logic [2:0]   occupancy_next;
     logic         head_valid;
     logic         head_config;
     logic         head_last;
@@ -68,7 +74,12 @@ module act_buffer (
     logic         data_take;
     logic         word_write;
 
-    assign push       = act_tvalid & act_tready;
+    always_ff @(posedge clk) begin
+        valid_q <= act_tvalid;
+        ready_q <= act_tready;
+    end
+
+    assign push       = valid_q & ready_q;
     assign head_valid = (count_q != 2'd0);
 
     assign data_take  = ~reset_any & head_valid & ~head_config & load_ready;
@@ -76,42 +87,46 @@ module act_buffer (
 
     assign count_next = count_q + 2'(push) - 2'(pop);
 
+    // Pointers are one-hot over three entries
+    assign write_slot = push ? {write_pointer_q[1:0], write_pointer_q[2]} : write_pointer_q;
+
     always_ff @(posedge clk) begin
         if (reset_q) begin
             count_q         <= 2'd0;
-            write_pointer_q <= 1'b0;
-            read_pointer_q  <= 1'b0;
+            write_pointer_q <= 3'b001;
+            read_pointer_q  <= 3'b001;
         end else begin
-            count_q <= count_next;
-            if (push) begin
-                write_pointer_q <= ~write_pointer_q;
-            end
+            count_q         <= count_next;
+            write_pointer_q <= write_slot;
             if (pop) begin
-                read_pointer_q <= ~read_pointer_q;
+                read_pointer_q <= {read_pointer_q[1:0], read_pointer_q[2]};
             end
         end
     end
 
+    // Room for the beat of this edge and the next one
+    assign occupancy_next = 3'(count_next) + 3'(act_tready);
+
     always_ff @(posedge clk) begin
-        act_tready <= ~reset_any & (count_next != 2'd2);
+        act_tready <= ~reset_any & (occupancy_next < 3'd3);
     end
 
     // ------------------------------------------------------------------------
     // Input skid buffer entries
     // ------------------------------------------------------------------------
 
-    logic [1:0][127:0] entry_data;
-    logic [1:0]        entry_config;
-    logic [1:0]        entry_last;
+    logic [2:0][127:0] entry_data;
+    logic [2:0]        entry_config;
+    logic [2:0]        entry_last;
 
-    for (genvar e = 0; e < 2; e++) begin : entry
+    for (genvar e = 0; e < 3; e++) begin : entry
         logic         write;
         logic         entry_clk;
         logic [127:0] data_q;
         logic         config_q;
         logic         last_q;
 
-        assign write = push & (write_pointer_q == 1'(e));
+        assign write = act_tvalid & act_tready & write_slot[e];
 
         clock_gate gate (
             .clk       (clk),
@@ -131,9 +146,18 @@ module act_buffer (
         assign entry_last[e]   = last_q;
     end
 
-    assign head_data   = entry_data[read_pointer_q];
-    assign head_config = entry_config[read_pointer_q];
-    assign head_last   = entry_last[read_pointer_q];
+    always_comb begin
+        head_data   = '0;
+        head_config = 1'b0;
+        head_last   = 1'b0;
+        for (int e = 0; e < 3; e++) begin
+            if (read_pointer_q[e]) begin
+                head_data   = entry_data[e];
+                head_config = entry_config[e];
+                head_last   = entry_last[e];
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Configuration fields

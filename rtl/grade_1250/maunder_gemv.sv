@@ -183,7 +183,7 @@ module maunder_gemv #(
             .clk             (clk),
             .scan_en         (scan_en),
             .operand_load    (stage_load[5]),
-            .product_load    (stage_load[6]),
+            .select_load     (stage_load[6]),
             .sum_load        (stage_load[7]),
             .scale_load      (stage_load[8]),
             .accumulate_load (stage_load[9]),

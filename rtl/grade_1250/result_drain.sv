@@ -43,7 +43,9 @@ module result_drain #(
     // ------------------------------------------------------------------------
 
     // A finished block is written one cycle after the lanes' row-sum
-    // registers load, and holds its entry from the cycle it finishes
+    // registers load, and holds its entry from the cycle it finishes.
+    // The full prediction leaves out a head that leaves in this cycle, so
+    // res_tready reaches no logic toward the stall.
     logic       write_pending_q;
     logic       write_end_q;
     logic       write_pointer_q;
@@ -59,7 +61,7 @@ module result_drain #(
     assign beat_take = (~res_tvalid | res_tready) & head_full;
     assign head_done = beat_take & (beat_q == LAST_BEAT);
 
-    assign reserved_next = 2'(full_q[0]) + 2'(full_q[1]) + 2'(write_pending_q) + 2'(block_done) - 2'(head_done);
+    assign reserved_next = 2'(full_q[0]) + 2'(full_q[1]) + 2'(write_pending_q) + 2'(block_done);
     assign full_next     = (reserved_next == 2'd2);
 
     always_ff @(posedge clk) begin

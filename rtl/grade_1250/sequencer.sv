@@ -55,7 +55,7 @@ module sequencer (
     logic       stall_q;
     logic       advance;
     logic [8:0] valid_q;
-    logic [8:0] first_q;
+    logic [7:0] first_q;
     logic [8:0] last_q;
     logic [8:0] end_q;
 
@@ -65,7 +65,7 @@ module sequencer (
         assign stage_load[k] = advance & valid_q[k - 1];
     end
 
-    assign row_first    = first_q[8];
+    assign row_first    = first_q[7];
     assign row_end_load = stage_load[9] & last_q[8];
     assign gemv_end     = end_q[8];
 
@@ -168,7 +168,7 @@ module sequencer (
             end_q[0]   <= next_end;
         end
         if (advance) begin
-            first_q[8:1] <= first_q[7:0];
+            first_q[7:1] <= first_q[6:0];
             last_q[8:1]  <= last_q[7:0];
             end_q[8:1]   <= end_q[7:0];
             sram_half_q  <= half_q;

@@ -39,50 +39,64 @@ module weight_unpacker (
     // Skid buffer control
     // ------------------------------------------------------------------------
 
-    logic [1:0] count_q;
-    logic       write_pointer_q;
-    logic       read_pointer_q;
+    // The handshake is registered at the pin, and a beat transferred at one
+    // edge is counted at the next. Only the entries' clock gates see the port.
+    logic       valid_q;
+    logic       ready_q;
     logic       push;
     logic       pop;
+    logic [1:0] count_q;
+    logic [2:0] write_pointer_q;
+    logic [2:0] read_pointer_q;
+    logic [2:0] write_slot;
     logic [1:0] count_next;
+    logic [2:0] occupancy_next;
 
-    assign push = wgt_tvalid & wgt_tready;
+    always_ff @(posedge clk) begin
+        valid_q <= wgt_tvalid;
+        ready_q <= wgt_tready;
+    end
+
+    assign push = valid_q & ready_q;
     assign pop  = beat_load | beat_discard;
 
     assign count_next = count_q + 2'(push) - 2'(pop);
     assign empty_next = (count_next == 2'd0);
     assign head_valid = (count_q != 2'd0);
 
+    // Pointers are one-hot over three entries
+    assign write_slot = push ? {write_pointer_q[1:0], write_pointer_q[2]} : write_pointer_q;
+
     always_ff @(posedge clk) begin
         if (reset_q) begin
             count_q         <= 2'd0;
-            write_pointer_q <= 1'b0;
-            read_pointer_q  <= 1'b0;
+            write_pointer_q <= 3'b001;
+            read_pointer_q  <= 3'b001;
         end else begin
-            count_q <= count_next;
-            if (push) begin
-                write_pointer_q <= ~write_pointer_q;
-            end
+            count_q         <= count_next;
+            write_pointer_q <= write_slot;
             if (pop) begin
-                read_pointer_q <= ~read_pointer_q;
+                read_pointer_q <= {read_pointer_q[1:0], read_pointer_q[2]};
             end
         end
     end
 
-    // Ready for the next cycle, from the occupancy after this edge
+    // Room for the beat of this edge and the next one
+    assign occupancy_next = 3'(count_next) + 3'(wgt_tready);
+
     always_ff @(posedge clk) begin
-        wgt_tready <= ~(reset_first | reset_fanout | reset_q) & (count_next != 2'd2);
+        wgt_tready <= ~(reset_first | reset_fanout | reset_q) & (occupancy_next < 3'd3);
     end
 
     // ------------------------------------------------------------------------
     // Skid buffer entries
     // ------------------------------------------------------------------------
 
-    logic [1:0][3:0][55:0] entry_low;
-    logic [1:0][3:0][55:0] entry_high;
-    logic [1:0]            entry_first;
+    logic [2:0][3:0][55:0] entry_low;
+    logic [2:0][3:0][55:0] entry_high;
+    logic [2:0]            entry_first;
 
-    for (genvar e = 0; e < 2; e++) begin : entry
+    for (genvar e = 0; e < 3; e++) begin : entry
         logic             write;
         logic             low_clk;
         logic             high_clk;
@@ -90,7 +104,7 @@ module weight_unpacker (
         logic [3:0][55:0] high_q;
         logic             first_q;
 
-        assign write = push & (write_pointer_q == 1'(e));
+        assign write = wgt_tvalid & wgt_tready & write_slot[e];
 
         clock_gate low_gate (
             .clk       (clk),
@@ -120,7 +134,21 @@ module weight_unpacker (
         assign entry_first[e] = first_q;
     end
 
-    assign head_first = entry_first[read_pointer_q];
+    logic [3:0][55:0] head_low;
+    logic [3:0][55:0] head_high;
+
+    always_comb begin
+        head_low   = '0;
+        head_high  = '0;
+        head_first = 1'b0;
+        for (int e = 0; e < 3; e++) begin
+            if (read_pointer_q[e]) begin
+                head_low   = entry_low[e];
+                head_high  = entry_high[e];
+                head_first = entry_first[e];
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Distribution register
@@ -146,11 +174,11 @@ module weight_unpacker (
     );
 
     always_ff @(posedge distribution_low_clk) begin
-        distribution_low_q <= entry_low[read_pointer_q];
+        distribution_low_q <= head_low;
     end
 
     always_ff @(posedge distribution_high_clk) begin
-        distribution_high_q <= entry_high[read_pointer_q];
+        distribution_high_q <= head_high;
     end
 
     assign segments = {distribution_high_q, distribution_low_q};
