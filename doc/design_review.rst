@@ -12,7 +12,8 @@ mode changes; and budgets. A second reading of the plan added three cases
 more (H1 to H4), and a reading of the plan of release 1.1, the metal-only
 change that gates ``scan_out``, added nine (E1 to E9). Each finding gives the failing case, its severity, the fix now in
 the specification or the reason for none, and the test or run that covers it.
-Testbench runs are named by their plusargs.
+Testbench runs are named by their plusargs. The readings of the 1,250 MHz
+grade are given in section 6.
 
 2. First round
 ==============
@@ -225,3 +226,172 @@ timing violation on the layout of the change.
      - no fault
      - The scan shift simulation sends every chain through its gate with ``scan_en`` at 1. Such a gate would hold its port at 0 and fail the comparison from the chain's first known bit on. This follows by reasoning, as no such layout was built, and the run was seen to fail on release 1.0's ungated netlist.
      - ``make scan-shift`` of release 1.1, run r11
+
+6. 1,250 MHz grade
+==================
+
+The plan of the 1,250 MHz grade (design specification, section 12) and its
+change plan, which lists every change of a stage boundary, of the stall's
+timing, of a buffer's depth and of the scan protocol, were each read before
+the RTL by a reviewer with no part in the plan. The change plan was read
+twice, once whole (G1 to G6) and once for a scan enable registered at the
+pin that was added to it later (S1 to S8). Each reading worked concrete
+cases through the plan and reported only faults that it could show. The
+grade's layout has not been signed off, and its runs are recorded as run
+r13.
+
+6.1 Plan of the grade
+---------------------
+
+The findings on the plan of the grade are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - SG1
+     - Outside delays scaled with the clock (400 ps east, 360 ps for ``rst_n``) do not hold, because the chip's floorplan and its wires are unchanged. A path closed against 400 ps fails by 70 ps in every copy, and ``res_tready`` to ``stall_q`` misses by 103 ps, not 33 ps.
+     - serious
+     - Every port keeps release 1.1's outside delay (375, 470 and 420 ps, 3 ns in shift), in the specification and the locked limits.
+     - Sign-off ``timing`` with the locked port delays, run r13
+   * - SG2
+     - The grade's added cells take the starting utilization toward 60%, which the 54% check fails, and an outline derived at 54% grows the die to about 21,000 um2 and moves every pin.
+     - serious
+     - The grade takes release 1.1's core and does not derive it. Its starting utilization is held to at most 60%, and the die goal to 19,034 to 19,036 um2.
+     - Layout check of the grade, sign-off ``frozen``, run r13
+   * - SG3
+     - A grade based on release 1.0 brings back a ``scan_out`` that toggles in functional mode and is never compared, since release 1.0 lists it as an inserted port.
+     - serious
+     - The grade's function is release 1.1's. The flow builds the ``scan_out`` gate at each port when it stitches the chains, and ``scan_out`` is compared with the RTL's 0.
+     - Sign-off ``equiv`` and ``rtl``, scan shift and four-state checks of the grade, run r13
+   * - SG4
+     - A balanced ``scan_en`` tree gives the SRAM clock gates, which are clocked ahead of the registers and miss by 88 ps, the delay of the farthest flip-flop.
+     - moderate
+     - The SRAM clock gates hang on the leaf tree, and the repairs build the ``scan_en`` tree, with a branch of its own for the test enables only where they fall short. A registered scan enable was proposed for what remains and withdrawn (section 6.3).
+     - Sign-off ``timing`` in functional mode, run r13
+   * - SG5
+     - The extra entry of the first draft went to the skid buffer, while the failing term is ``res_tready``'s, which guards the drain. An added lane stage needs no entry, because the stall holds every lane stage.
+     - moderate
+     - A term registered at the pin costs an entry only in the buffer that it guards, and a lane stage moves only the prediction's row-end tap. G3 settles the drain.
+     - ``+test=workload``, ``+test=stalled``, ``+test=res_hold``, ``+test=random``, run r13
+   * - SG6
+     - A die goal of at most 19,036 um2 passes a 100 by 190 um outline with moved pins.
+     - moderate
+     - The goal is 19,034 to 19,036 um2, and the grade's frozen table keeps the ports, pins, pin order and outline, and the M8, V8 and M9 layers, of release 1.1's final layout.
+     - Sign-off ``frozen``, layout check of the pins against release 1.1's abstract, run r13
+
+6.2 Change plan
+---------------
+
+The findings on the change plan are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - Edge 8 scaled the two words of the edge-7 pair one by one. Weights of -8 and 7 at one position against an activation of -64, at a scale of 1, give a pair of 0x4040 and 0x4000 and a row sum off by 2^15. The 23-bit scaled pair, extended word by word into the accumulator, wraps the same way.
+     - serious
+     - Edge 8 resolves the edge-7 pair with a 15-bit adder before the scale, the scale tree is built at 32 bits, and the edge-8 pair is exact modulo 2^32. No word of a pair is multiplied or extended alone.
+     - ``+test=workload``, ``+test=random``, ``+test=extremes`` against the reference model, sign-off ``rtl`` and ``mutants``, run r13. The finding's two cases are not kept as test inputs.
+   * - G2
+     - Entries written at every edge whatever their valid clock about 580 flip-flops and the head's select at full rate while ``+test=stalled`` and ``+test=bubble`` hold the ports idle with ready at 1, an estimated 4 to 6 points of stalled power.
+     - moderate
+     - The entries keep release 1.1's clock-gate enable, valid AND ready AND the write pointer, the one gate between the valid and a register. Pointers, occupancy, ready and the stall prediction use the valid registered at the pin.
+     - ``+test=stalled``, ``+test=bubble``, the stalled-power check, sign-off ``timing``, run r13
+   * - G3
+     - With ``res_tready`` held low for 100 cycles at K = 128, the waiting row block completes one cycle late with a third drain entry as without it, because the third entry is full whenever the drain is. Without back-pressure the drain never holds two blocks.
+     - moderate
+     - The drain keeps two row blocks and one beat. A full drain releases the stall one cycle later than in release 1.1, which the interface specification states (section 11).
+     - ``+test=res_hold``, ``+test=workload``, ``+test=random``
+   * - G4
+     - Ready taken from the occupancy after the edge, which already counts the beat in flight, lets a fourth beat overwrite the unpopped head when weights wait for their configuration with ``wgt_tvalid`` held at 1. The activation input has the same fault.
+     - minor
+     - Ready for the next cycle is (count + registered push - pop + present ready) <= 2 in both input buffers (design specification, section 12.6).
+     - ``+test=random``, ``+test=pause``, ``+test=res_hold``, sign-off ``mutants``
+   * - G5
+     - A beat counted one cycle after its transfer moves a GEMV's first pop one cycle later (2,065 cycles for the workload run, not 2,064) and makes a configuration accepted exactly two cycles after its transfer, while the plan said that only depths change at the ports.
+     - minor
+     - Both are stated in the interface specification, section 11. No change of the RTL.
+     - ``+test=workload``, ``+test=reset_mid``, ``+test=reset_min``, run r13
+   * - G6
+     - Edge 9 gains a row of 3:2 compressors ahead of its 32-bit adder, and the change plan gave no trial figure for that path.
+     - minor
+     - Edge 9 keeps the row and the adder, and its slack is taken from the grade's placed layout. If it falls short, the accumulator is kept as a carry-save pair and resolved between the row-sum register and the drain, which adds no stage.
+     - Sign-off ``timing``, run r13
+
+6.3 Registered scan enable
+--------------------------
+
+The addition registered ``scan_en`` once at the east pin, in a flip-flop
+outside the chains (``scan_enable_q``) that drove every clock gate's test
+enable and every scan flip-flop's scan enable. The tester was to raise
+``scan_en`` one cycle before the first shift edge and lower it one cycle
+before the capture edge, with ``scan_out`` gated by the port ``scan_en``.
+After the findings below the addition was withdrawn. A routed trial of
+release 1.1's RTL at 800 ps, with the SRAM clock gates on the leaf tree and
+the repairs at high effort, brought ``scan_en`` within 18 ps of its budget
+at the test enables,
+with every scan enable met (run r13), so the grade keeps release 1.1's scan
+protocol and the flow closes the rest. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - With a free-running clock every edge shifts or captures. Lowering ``scan_en`` one cycle before the capture edge shifts every chain once more than the pattern assumes, and raising it one cycle before the first shift edge captures twice, so every pattern fails on a good die.
+     - serious
+     - Registered scan enable withdrawn. The protocol of the interface specification, section 9, is unchanged.
+     - Scan shift check of the grade, run r13
+   * - S2
+     - With ``scan_out`` gated by the port ``scan_en``, the strobe before the last shift edge reads 0, so one captured bit of the longest chain is never observed.
+     - moderate
+     - Withdrawn with the registered scan enable. ``scan_en`` is 1 before every shift edge, so every strobe shows the chain.
+     - Scan shift check of the grade, run r13
+   * - S3
+     - A registered scan enable that starts at 1 makes the first edge after power-up a shift edge, so the reset registers miss a low ``rst_n``, the handshake outputs rise at edge 2 and a read comes from uncleared state, which ``+test=reset_min`` reports on the netlists.
+     - serious
+     - Withdrawn. The first reset register samples ``rst_n`` at edge 0 from any start, as in release 1.1.
+     - ``+test=reset_min`` on the RTL and the netlists (sign-off ``gatesim``), four-state check
+   * - S4
+     - The equivalence set-up holds only the port ``scan_en`` at 0, so a registered copy that starts at 1 makes every netlist flip-flop load its scan input where the RTL loads its data.
+     - serious
+     - Withdrawn. With no register in between, holding the port at 0 holds every scan enable and test enable.
+     - Sign-off ``equiv`` and ``rtl``, run r13
+   * - S5
+     - The layout check counts the registered copy as a flip-flop without scan and rejects scan enables that do not trace to the port, and neither the layout check nor the scan shift check passes the ``AND2`` that a first draft of the grade's flow built as the ``scan_out`` gate.
+     - moderate
+     - The registered copy is withdrawn, and the flow builds release 1.1's gate, a ``NAND2`` and an inverter, which both checks pass.
+     - Layout check and scan shift check of the grade, run r13
+   * - S6
+     - The scan shift simulation holds ``scan_en`` at 1 from the start, so a netlist with the scan enables on the port and the test enables on the registered copy passes, although it fails on the tester.
+     - moderate
+     - Withdrawn. With ``scan_en`` unregistered every scan enable and test enable follows the port, as the simulation assumes.
+     - Scan shift check of the grade
+   * - S7
+     - The path from each chain end through its gate to ``scan_out`` stays timed in functional mode against 470 ps, estimated at -85 ps through release 1.1's spare gates, although it cannot switch while ``scan_en`` is 0.
+     - moderate
+     - Not tied to the registered copy, so it stands for the grade. The gate now sits at the port, which shortens the path. If the path still fails, a false path through the gates' chain-end inputs to ``scan_out``, with the reason that ``scan_en`` is 0 in functional mode, goes into the grade's functional constraints. They do not hold it yet.
+     - Sign-off ``timing`` in functional mode, run r13
+   * - S8
+     - The interface and design specifications would state the old shift rule, strobe table and test enables for a block that registers ``scan_en``.
+     - moderate
+     - Withdrawn with the registered copy. The specifications state that the grade keeps release 1.1's scan protocol (interface specification, section 11).
+     - Scan shift check of the grade

@@ -329,3 +329,71 @@ latency of about 16 cycles from its first weight beat to its last result beat
 (2,064 cycles for the 2,048 beats of the workload run), and back-to-back GEMVs
 lose four cycles each between them. A GEMV of 512
 or more beats therefore sustains at least 60 nonzeros a cycle.
+
+11. 1,250 MHz grade (release 2.0)
+=================================
+
+Release 2.0 runs ``clk`` at 800 ps (1.25 GHz). It keeps the ports, their
+edges and data formats, the function, the activation buffer, the states of
+the weight stream, the ordering rules and the two rules on the neighbours,
+the reset with its minimum of three cycles, and the scan protocol, all as
+sections 1 to 10 give them. The differences at the ports are given in the
+following table. Each stays within AXI4-Stream.
+
+================================== ============================ ============================
+Item                               Release 1.1                  Release 2.0
+================================== ============================ ============================
+``clk`` period                     941 ps                       800 ps
+Beats held by the weight input     two                          three
+and by the activation input
+Workload run, first weight beat    2,064 cycles                 2,065 cycles
+to last result beat
+Configuration with nothing         within two cycles of its     exactly two cycles after its
+waiting ahead of it                transfer                     transfer
+Result buffer                      two row blocks and one beat  unchanged
+Stall after back-pressure on a     released as an entry frees   released one cycle later
+full result buffer
+================================== ============================ ============================
+
+11.1 Input buffers
+------------------
+
+The weight port and the activation port each hold up to three beats that
+the block has not yet taken, one more than in release 1.1. A source that is
+continuously valid from an empty buffer, while nothing is taken from it, has
+three beats accepted before its ready falls. Within a GEMV a continuously
+valid weight stream still passes at one beat a cycle, and ``wgt_tready``
+still drops for up to four cycles at the start of a GEMV (section 6).
+
+11.2 Start of a GEMV and configuration
+--------------------------------------
+
+The block counts a beat one cycle after its transfer. A GEMV's first weight
+beat therefore leaves the buffer one cycle later than in release 1.1, and the
+fixed latency of section 10 grows by one cycle. The workload run takes 2,065
+cycles for its 2,048 beats, which is 63.5 nonzeros a cycle. Back-to-back
+GEMVs still lose four cycles each.
+
+A configuration beat with no earlier activation beat waiting ahead of it,
+whose previous GEMV has issued its last read, is accepted exactly two cycles
+after its transfer. The rule of section 8, that the first weight beat after
+a reset is transferred at least three cycles after the first configuration
+beat, stands and now has no cycle to spare.
+
+11.3 Result buffer
+------------------
+
+The result buffer holds two row blocks and one beat, as in section 6.1.
+When ``res_tready`` has held a full buffer and returns to 1, the row block
+that waits to complete is taken one cycle later than in release 1.1. This
+costs one cycle at each release of the back-pressure, and ``res_tvalid``
+does not drop for it. A result stream without back-pressure is not
+affected.
+
+11.4 Scan
+---------
+
+The scan protocol and the strobe table of section 9 hold unchanged.
+``scan_en`` is not registered in the block, so a shift edge is still a
+rising edge of ``clk`` at which ``scan_en`` is 1, and ``scan_out`` is still
+0 whenever ``scan_en`` is 0.

@@ -533,3 +533,281 @@ release 1.1 each ``scan_out`` port is driven through its ``scan_en`` gate
 the worst of them (``scan_out[6]``). Port loads
 are 4 fF on the west edge and 10 fF on the east, and each input is driven by
 ``BUFx4_ASAP7_75t_L``.
+
+12. 1,250 MHz grade (release 2.0)
+=================================
+
+12.1 Grade
+----------
+
+Release 2.0 is a faster grade of the block, for a chip that runs the slice at
+1.25 GHz. It is hardened as the level ``maunder_gemv_1250`` and replaces
+release 1.1 without a change to the chip. The top module ``maunder_gemv``,
+its ports, the outline of 121.554 by 156.600 um, every pin's layer, position
+and order, the keep-out, the routing layers and the M8 and M9 grid are those
+of release 1.1, so the chip's floorplan and its 32 copies stay as they are.
+Of the views that the chip uses, only the timing models change.
+
+The function is release 1.1's, with ``scan_out`` at 0 in functional mode,
+and the testbench and the reference model judge the grade unchanged. What the
+ports show differently is given in the interface specification, section 11.
+Releases 1.0 and 1.1 still build from the same sources, with the checksums of
+their release notes.
+
+12.2 Targets
+------------
+
+The targets of the grade are given in the following table beside those of
+release 1.1. They are the specification's and are not relaxed.
+
+=================================== ================================ ====================================
+Target                              Release 1.1                      Release 2.0
+=================================== ================================ ====================================
+Core clock                          941 ps at SS 0.63 V 100 C,       800 ps at SS 0.63 V 100 C,
+                                    hold also at FF                  hold also at FF
+Clock uncertainty                   28 ps setup, 8 ps hold           unchanged
+On-chip variation                   5% early and late                unchanged
+Weight port delay                   375 ps in and out                unchanged
+Activation, result, scan port delay 470 ps in and out                unchanged
+Reset input delay                   420 ps                           unchanged
+Scan shift                          100 MHz, all ports 3 ns          unchanged
+Static IR drop                      at most 3% per rail,             at most 3% per rail,
+                                    each SRAM at 5 mW                each SRAM at 5.9 mW
+Starting utilization                54%, outline derived from it     at most 60% in release 1.1's outline
+SLVT share                          at most 35% of cells             unchanged
+Stalled standard-cell power         at most 18% of full-load power   unchanged
+Throughput                          at least 60 nonzeros a cycle     unchanged
+Size                                at most 40,000 cells             unchanged
+Outline                             121.554 x 156.600 um,            121.554 x 156.600 um,
+                                    die at most 19,036 um2           die 19,034 to 19,036 um2
+=================================== ================================ ====================================
+
+The outside delays of the ports stay as they are. The chip's floorplan does
+not change, and neither the wire across the die nor the neighbours'
+clock-to-output gets shorter with the clock. Outside delays scaled with the
+period would let a path that meets the block's constraints fail in every
+copy on the chip. The uncertainty and the derate keep their values as well,
+so they take a larger share of the shorter period.
+
+An SRAM access costs the same energy at either clock, so the power taken for
+each SRAM in the static drop scales with the frequency, 5 mW x 1.25 / 1.0625
+= 5.9 mW.
+
+The outline is fixed by the drop-in rule and is not derived from the
+netlist as in section 8. The grade adds cells to the same core, so its
+starting utilization rises above release 1.1's 54%. Its bar is therefore a
+ceiling of 60%, the most that the outline can route without moving pins. An
+outline derived at 54% would grow the die to about 21,000 um2 and move every
+pin. The die goal is a range of 19,034 to 19,036 um2, and the sign-off's
+frozen check holds the ports, pins, pin order and outline, and the M8, V8
+and M9 layers, to release 1.1's final layout, so that no outline of another
+shape can pass.
+
+12.3 Timing budgets
+-------------------
+
+From the 800 ps period come 28 ps of setup uncertainty, 70 to 90 ps of scan
+flip-flop clock-to-output and about 25 ps of setup at SS. At a mean
+clock-to-output of 80 ps that leaves 800 - 28 - 80 - 25 = 667 ps, of which
+the 5% derate takes about 35 ps. A stage therefore has about 630 ps of logic
+and wire, against about 760 ps at 941 ps.
+
+The port budgets of the grade are given in the following table. A budget
+applies to both directions of its interface, and what is left inside is the
+period less the outside delay and the setup uncertainty.
+
+======================== ============== ==============
+Interface                Outside delay  Left inside
+======================== ============== ==============
+``wgt_*``                375 ps         about 400 ps
+``act_*``, ``res_*``     470 ps         about 300 ps
+``rst_n``                420 ps         about 350 ps
+``scan_*`` in func       470 ps         about 300 ps
+scan ports in shift      3 ns           about 7 ns
+======================== ============== ==============
+
+An input on the east edge thus leaves about 300 ps inside the block for its
+wire from the pin, the register's setup and the derate. Every path of the
+sign-off layouts of releases 1.0 and 1.1 loses 141 ps at 800 ps, port paths
+included. On that estimate the lane stages miss by up to 112 ps and every
+input that reaches logic ahead of a register by 26 to 103 ps, while the
+SRAM paths, the broadcast and the stall's fan-out keep positive slack. The
+grade therefore rebuilds the lane arithmetic (section 12.4) and registers
+those inputs at the pin (section 12.6).
+
+12.4 Lane stages
+----------------
+
+The lane keeps four arithmetic stages after its operand registers, at edges
+6 to 9, so the pipeline depth, the stall prediction's row-end tap and every
+buffer stay as in release 1.1. What each register of a lane holds is given
+in the following table, with its width in bits.
+
+===== ============================================ =====================================================
+Edge  Release 1.1                                  Release 2.0
+===== ============================================ =====================================================
+5     activation word (128), segment (56)          unchanged
+6     eight products (8 x 12), scale (8)           eight selected activations (8 x 8), eight weights
+                                                   (8 x 4), scale (8)
+7     segment sum (15), scale (8)                  segment sum as a carry-save pair (2 x 15), scale (8)
+8     scaled sum (23)                              scaled sum as a carry-save pair (2 x 32),
+                                                   first-slice flag (1)
+9     accumulator (32), row sum at a row's end     unchanged
+===== ============================================ =====================================================
+
+Edge 6 only selects. Between edges 6 and 7 the eight products are formed as
+32 partial-product rows, four for each product with the row of the weight's
+sign bit negated, and a constant that corrects the inverted sign bits. One
+tree of 3:2 compressors reduces them to a pair, of which bits 14 to 0 are
+kept. Between edges 7 and 8 a 15-bit adder resolves the pair, its bit 14 is
+taken as the sign, and the product with the unsigned scale is built as a
+second carry-save tree at 32 bits. Between edges 8 and 9 one row of 3:2
+compressors adds the pair to the accumulator, or to 0 on a row block's first
+slice, and one 32-bit adder resolves the sum. The carry-propagate adders of
+release 1.1 at the ends of edges 7 and 8 are thus replaced by one 15-bit
+adder, and the multiply leaves edge 6. Each lane gains 57 flip-flops (15 at
+edge 7, 41 at edge 8 and the flag), 456 in all.
+
+Dropping the bits of a pair above bit 14 at edge 7, and above bit 31 from
+edge 8 on, is exact. The segment sum lies in -8,128 to 8,192 and the scaled
+sum and the row sum within INT32 (interface specification, section 4), so
+each is fixed by its value modulo 2^15 or 2^32. A pair's sum is only ever
+taken modulo 2^n and then sign-extended. The two words of a pair are never
+multiplied or extended one by one, because each can wrap on its own. For
+example, weights of -8 and 7 at the same position against an activation of
+-64, at a scale of 1, give an edge-7 pair of 0x4040 and 0x4000 whose sum
+modulo 2^15 is the exact 64, while the two words scaled one by one sum to
+-32,704 (design review, section 6).
+
+12.5 First-slice flag
+---------------------
+
+In release 1.1 the sequencer's flag of a row block's first slice
+(``first_q[8]``) selects 0 or the accumulator in every lane, 256 select
+inputs spread over the lane tiles. In the grade each lane holds its own copy
+in a 1-bit register that loads with the edge-8 stage from the sequencer's
+``first_q[7]``. The flag therefore travels with its item, and a stall, a
+bubble, a reset in mid-GEMV and back-to-back first slices see it as in
+release 1.1. The sequencer's flag drives one flip-flop a lane.
+
+12.6 Inputs and buffers
+-----------------------
+
+In release 1.1 ``wgt_tvalid``, ``act_tvalid`` and ``res_tready`` reach
+logic ahead of a register (section 5). In the grade each is registered next
+to its pin, and the stall prediction, the buffer pointers and occupancies and
+both readies use the registered copy. A registered term is a cycle late, and
+the buffers are arranged as follows so that no beat is lost or repeated.
+
+The weight skid buffer and the activation input buffer have three entries
+each, one more than in release 1.1. An entry's data is clocked through its
+clock gate, whose enable is release 1.1's, the port's valid AND ready AND the
+decode of the write pointer. That gate is the only logic between
+``wgt_tvalid`` (``act_tvalid``) and a register. An entry written at every
+edge whatever its valid would clock about 580 flip-flops and the head's
+select at full rate in every stall and bubble, because the idle port keeps
+its ready at 1, and would cost the stalled-power bar several points. The
+registered valid commits the entry one cycle after its transfer, when the
+write pointer and the occupancy advance. Ready for the next cycle is
+registered as follows, where ``count`` is the occupancy before the edge,
+``registered_push`` the beat transferred at the previous edge and not yet
+counted, and ``present_ready`` stands for a beat that may transfer at this
+edge, whose valid is not yet known.
+
+::
+
+    next ready = (count + registered_push - pop + present_ready) <= 2
+
+A continuously valid stream passes at one beat a cycle. The stall
+prediction counts a beat once it is in the occupancy, one cycle after its
+transfer. A GEMV's first pop therefore comes one cycle later than in release
+1.1, and a configuration with nothing ahead of it is accepted exactly two
+cycles after its transfer.
+
+The result drain keeps two row blocks and one beat, as in release 1.1. Its
+full prediction reads only the registered ``res_tready``, so it cannot count
+a transfer of the head in the same cycle and takes the head as staying. A
+full drain therefore releases the stall one cycle later than in release 1.1,
+once at each release, and ``res_tvalid`` does not drop for it. A third
+entry would not save that cycle, because it is full too whenever the drain
+is full. Without back-pressure a row block leaves within six cycles and the
+next arrives at least eight cycles later, so the drain never holds two
+blocks and the throughput is unchanged. The result register and
+``res_tvalid`` still load on ``res_tvalid`` AND ``res_tready`` at the edge
+of the transfer, since the next beat must be in place after it. That gate is
+the only logic between ``res_tready`` and a register.
+
+The reset pipeline keeps its depth, so the minimum reset stays three cycles
+and the handshake outputs fall and rise at the edges of section 7.2. The
+registered valids and the entries in flight are cleared with the occupancy.
+A beat transferred at the edge before edge 0 would commit only at edge 0, so
+in the grade a data beat or a configuration transferred at edge -1, 0 or 1
+is never written or read (section 6.2).
+
+12.7 Scan enable
+----------------
+
+``scan_en`` is not registered in the grade. As in release 1.1 it drives
+every clock gate's test enable and every scan flip-flop's scan enable
+through a buffer tree that the flow builds, and the test protocol is release
+1.1's (interface specification, section 9). In functional mode its budget to
+a test enable is 800 - 470 - 28 = 302 ps, less the time by which the clock
+gate is clocked ahead of the registers and the gate's own setup. The grade
+meets it by moving the SRAM clock gates onto the leaf tree (section 12.8)
+and by the repairs at high effort. The clock gates' test enables get a
+branch of the tree of their own only where the repairs leave them short.
+
+A scan enable registered at the pin was reviewed as a fallback and
+withdrawn (design review, section 6.3). It would make every edge after a
+change of ``scan_en`` shift or capture one cycle late, so the tester's
+sequence, the first edge after power-up and the equivalence set-up would all
+change.
+
+12.8 Clock
+----------
+
+The tree is built from ``clk`` as in section 7.1, with the bank clock gates
+early in it and next to their banks. In release 1.1 the eight SRAM clock
+gates are joined right behind the root buffer. At 800 ps a gate there is
+clocked some 200 ps ahead of the mean arrival at the registers from which
+the port delays count, so the path from ``scan_en`` to its test enable
+cannot be met. In the grade each SRAM clock gate hangs on the nearest leaf
+buffer of the ungated tree instead, and the SRAMs are clocked about a gate
+delay after the registers. The SRAM outputs lose the time that the early
+clock gave them, and the SRAM inputs need hold buffers, which the hold
+repair places in the pin channel between the two SRAMs of a pair. The
+channel was sized for them (section 8).
+
+12.9 Flow
+---------
+
+The grade is built from a copy of the sources with release 1.1's change, the
+grade's design file, its 800 ps functional constraints and its flow
+settings. The copy takes the following from release 1.1 or builds it anew.
+
+* The core is release 1.1's, 117.234 by 152.280 um inside a 2.16 um margin,
+  and is not derived from the netlist. The floorplan report still gives the
+  derived core for comparison, and the layout check holds the starting
+  utilization to at most 60% and every signal pin and the outline to release
+  1.1's abstract.
+* The RTL ties ``scan_out`` low, as before. When the flow stitches the
+  chains it drives each ``scan_out[c]`` through release 1.1's gate, a
+  ``NAND2`` of the chain's last stage and ``scan_en`` followed by an
+  inverter, placed at the east edge of the core level with the port's pin.
+  ``scan_out`` is not an inserted port, so the equivalence checks compare it
+  with the RTL's 0 with ``scan_en`` held at 0.
+* The SRAM clock gates are joined to the leaf tree (section 12.8).
+
+12.10 Status
+------------
+
+No layout of the grade's RTL has been signed off, and none of the figures
+of this section has yet been measured on it. Run r13 records the synthesized
+and placed cell counts and the starting utilization. Run r13 records the
+placed and routed setup slack at SS and hold slack at FF, with the lane
+stages at edges 7 to 9 and the port paths of section 12.6. Run r13 records
+the slack of ``scan_en`` at the test enables and scan enables, and of the
+chain ends to ``scan_out``. Run r13 records the hold buffers on the SRAM
+inputs. Run r13 records the SLVT share, the stalled and bubble power and the
+static drop, which rests on the SRAM's typical view and is an estimate. Run
+r13 records the throughput of the workload run.
