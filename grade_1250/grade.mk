@@ -13,7 +13,7 @@ GRADE_STAGING := $(GRADE_BUILD)/staging
 GRADE_SOURCE  := $(GRADE_BUILD)/source
 GRADE_RESULTS := $(abspath $(GRADE_BUILD))/$(DESIGN)
 GRADE_CONFIG  := signoff/$(DESIGN)_1250.toml
-GRADE_PATCHES := $(GRADE_DIR)/flow.patch
+GRADE_PATCHES := $(GRADE_DIR)/flow.patch $(GRADE_DIR)/models.patch
 
 # Grade file, and the name it takes in the copy
 GRADE_OVERLAY := design_1250.json:design.json constraints/func_1250.sdc:constraints/func.sdc
@@ -55,7 +55,7 @@ grade-check-layout: grade-source
 
 grade-checks: grade
 	status=0; \
-	$(GRADE_MAKE) -k checks model-compare || status=1; \
+	$(GRADE_MAKE) -k checks model-compare model-compare-case || status=1; \
 	$(GRADE_LAYOUT_CHECK) || status=1; \
 	$(GRADE_LAYOUT_CHECK) LAYOUT_CHECK_DEF=$(GRADE_RESULTS)/6_final.def || status=1; \
 	exit $$status
