@@ -67,3 +67,26 @@ names  = ["wgt_tdata[56]", "wgt_tdata[57]", "wgt_tdata[58]", "wgt_tdata[59]", "w
           "wgt_tdata[447]", "wgt_tdata[504]", "wgt_tdata[505]", "wgt_tdata[506]", "wgt_tdata[507]",
           "wgt_tdata[508]", "wgt_tdata[509]", "wgt_tdata[510]", "wgt_tdata[511]"]
 reason = "bits 63..56 of each weight segment are reserved and ignored"
+
+# Hand-off views of the grade, kept under version control beside release
+# 1.1's, held equal to a rebuild. The abstract equals release 1.1's.
+
+[[rebuilt]]
+committed = "views/maunder_gemv_1250.lef"
+built     = "$results/views/maunder_gemv.lef"
+
+[[rebuilt]]
+committed = "views/maunder_gemv_1250_SS.lib"
+built     = "$results/views/maunder_gemv_SS.lib"
+
+[[rebuilt]]
+committed = "views/maunder_gemv_1250_FF.lib"
+built     = "$results/views/maunder_gemv_FF.lib"
+
+[[rebuilt]]
+committed = "views/maunder_gemv_1250_func.sdc"
+built     = "$results/views/maunder_gemv_func.sdc"
+
+[[rebuilt]]
+committed = "views/maunder_gemv_1250_shift.sdc"
+built     = "$results/views/maunder_gemv_shift.sdc"
