@@ -28,7 +28,7 @@ grade-source:
 	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(GRADE_STAGING)
 	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -s -d $(GRADE_STAGING) -p1 < $$patch || exit 1; done
 	for pair in $(GRADE_OVERLAY); do cp $${pair%%:*} $(GRADE_STAGING)/$${pair##*:} || exit 1; done
-	rsync -rlc --delete $(GRADE_STAGING)/ $(GRADE_SOURCE)/
+	rsync -rlc --delete --exclude /build $(GRADE_STAGING)/ $(GRADE_SOURCE)/
 	rm -rf $(GRADE_STAGING)
 
 .PHONY: grade-source

@@ -39,3 +39,23 @@ maunder_gemv-1.1,setup_slack_ns,0.029103
 maunder_gemv-1.1,synth_cells,19900
 maunder_gemv-1.1,timed_endpoints,34126
 maunder_gemv-1.1,wire_length_um,202768
+maunder_gemv_1250,bench_bubble_end_ns,1280.4
+maunder_gemv_1250,bench_bubble_start_ns,360.4
+maunder_gemv_1250,bench_cycles,2386
+maunder_gemv_1250,bench_full_end_ns,1866
+maunder_gemv_1250,bench_full_start_ns,250.8
+maunder_gemv_1250,bench_nonzeros_per_cycle,63.47
+maunder_gemv_1250,bench_stall_end_ns,1450.8
+maunder_gemv_1250,bench_stall_start_ns,570.8
+maunder_gemv_1250,cell_area_um2,5350.23
+maunder_gemv_1250,core_area_um2,17852.4
+maunder_gemv_1250,die_area_um2,19035.4
+maunder_gemv_1250,excepted_endpoints,8
+maunder_gemv_1250,exceptions,2
+maunder_gemv_1250,hold_slack_ns,0.003927
+maunder_gemv_1250,period_ns,0.8
+maunder_gemv_1250,power_mw,85.4608
+maunder_gemv_1250,setup_slack_ns,0.002986
+maunder_gemv_1250,synth_cells,25759
+maunder_gemv_1250,timed_endpoints,39657
+maunder_gemv_1250,wire_length_um,221461
