@@ -55,10 +55,24 @@ foreach inst [$block getInsts] {
         if {![get_property $pin is_clock]} { lappend endpoints $pin }
     }
 }
+# A register input that a tie cell drives has no path to time. It is counted
+# and named in the report apart from the unconstrained endpoints, which fail.
+proc tied {pin} {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+    set driver [[$iterm getNet] getFirstOutput]
+    expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
+}
+
 set unconstrained 0
+set constant {}
 foreach pin $endpoints {
     if {[get_property $pin slack_max] > 1e29} {
-        if {[incr unconstrained] <= 20} { fail "unconstrained endpoint [get_full_name $pin]" }
+        if {[tied $pin]} {
+            lappend constant [get_full_name $pin]
+        } elseif {[incr unconstrained] <= 20} {
+            fail "unconstrained endpoint [get_full_name $pin]"
+        }
     }
 }
 if {$unconstrained > 20} { fail "[expr {$unconstrained - 20}] more unconstrained endpoints" }
@@ -120,6 +134,8 @@ foreach net [list $POWER_NET $GROUND_NET] {
 set report [open $REPORTS_DIR/checks.rpt w]
 puts $report "endpoints checked  [llength $endpoints]"
 puts $report "macros checked     [expr {[llength $macros] / 2}]"
+puts $report "inputs tied        [llength $constant] register inputs driven by a tie cell, untimed"
+foreach name [lrange $constant 0 9] { puts $report "  $name" }
 foreach text $failures { puts $report "FAIL $text" }
 puts $report [expr {[llength $failures] ? "checks FAILED" : "checks passed"}]
 close $report
