@@ -237,8 +237,7 @@ the RTL by a reviewer with no part in the plan. The change plan was read
 twice, once whole (G1 to G6) and once for a scan enable registered at the
 pin that was added to it later (S1 to S8). Each reading worked concrete
 cases through the plan and reported only faults that it could show. The
-grade's layout has not been signed off, and its runs are recorded as run
-r13.
+grade's runs are recorded as run r13, whose final layout was signed off.
 
 6.1 Plan of the grade
 ---------------------
@@ -341,9 +340,9 @@ before the capture edge, with ``scan_out`` gated by the port ``scan_en``.
 After the findings below the addition was withdrawn. A routed trial of
 release 1.1's RTL at 800 ps, with the SRAM clock gates on the leaf tree and
 the repairs at high effort, brought ``scan_en`` within 18 ps of its budget
-at the test enables,
-with every scan enable met (run r13), so the grade keeps release 1.1's scan
-protocol and the flow closes the rest. The findings are listed in the
+at the test enables, with every scan enable met, so the grade keeps release
+1.1's scan protocol. The flow closed the rest by copying the clock gates
+until each clocks at most 32 registers (run r13). The findings are listed in the
 following table.
 
 .. list-table::

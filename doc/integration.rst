@@ -441,3 +441,49 @@ report lists the layers whose wires changed and every other net whose wires
 moved, and the sign-off of release 1.1 holds the cells, the clock tree, the
 pins and every layer above M6 equal to release 1.0 (``[frozen]``).
 
+
+9. The 1,250 MHz grade
+======================
+
+Release 2.0 replaces release 1.1 in a chip that runs the slice at 1.25 GHz.
+Its abstract ``views/maunder_gemv_1250.lef`` is byte-equal to release 1.1's
+``views/maunder_gemv.lef`` (``make grade-lef-compare``), and the sign-off's
+frozen check holds its ports, pins, pin order, outline and its M8, V8 and M9
+layers to release 1.1's final layout, so the chip's floorplan, its grid and
+its 32 copies stay as they are. The top cell keeps the name
+``maunder_gemv``. The grade's views are built by ``make grade-views`` into
+``build/grade_1250/maunder_gemv/views/``, and those kept under version
+control are given in the following table.
+
+=================================== ==========================================================
+Kept view                           Contents
+=================================== ==========================================================
+``maunder_gemv_1250.lef``           abstract, equal to release 1.1's
+``maunder_gemv_1250_SS.lib``        timing model at SS 0.63 V 100 C, 800 ps
+``maunder_gemv_1250_FF.lib``        timing model at FF 0.77 V 0 C
+``maunder_gemv_1250_func.sdc``      functional constraints, 800 ps
+``maunder_gemv_1250_shift.sdc``     scan shift constraints, 10 ns
+=================================== ==========================================================
+
+The chip changes its clock, its timing models and its functional
+constraints, and nothing else. The grade's models differ from release 1.1's
+in two ways that the chip's timing uses.
+
+* Each table carries a margin for the interpolation between its points:
+  twice the largest amount by which the table falls short of the block at
+  the midpoints of its intervals, up to 1.65 ps on late arcs at SS. The model
+  comparison checks every table point and every interval midpoint.
+* Each output's ``max_capacitance`` is the load at which its transition
+  table reaches the pin's ``max_transition`` (at SS every output drives at
+  least 40 fF, and ``scan_out`` about 50 fF), so that a load within the limit
+  never gives a transition beyond it. Release 1.1's models give 46.08 fF for ``scan_out``, at which its
+  transition reaches 601 ps at SS, so a chip using release 1.1 should load
+  ``scan_out`` with no more than about 25 fF.
+
+The ports keep their outside delays (375 ps west, 470 ps east, 420 ps for
+``rst_n``, 3 ns in shift), since the chip's wires do not shorten with the
+clock. The scan protocol is release 1.1's. At the ports the grade differs
+only as the interface specification, section 11, gives: a GEMV's first
+weight pop comes one cycle later, a configuration with nothing ahead of it
+is accepted exactly two cycles after its transfer, the input buffers hold
+three beats, and a full result drain releases a stall one cycle later.

@@ -694,10 +694,12 @@ release 1.1. The sequencer's flag drives one flip-flop a lane.
 -----------------------
 
 In release 1.1 ``wgt_tvalid``, ``act_tvalid`` and ``res_tready`` reach
-logic ahead of a register (section 5). In the grade each is registered next
-to its pin, and the stall prediction, the buffer pointers and occupancies and
-both readies use the registered copy. A registered term is a cycle late, and
-the buffers are arranged as follows so that no beat is lost or repeated.
+logic ahead of a register (section 5). In the grade ``wgt_tvalid`` and
+``act_tvalid`` are registered next to their pins, and the stall prediction,
+the buffer pointers and occupancies and both readies use the registered
+copy. ``res_tready`` no longer reaches the stall prediction at all. A
+registered term is a cycle late, and the buffers are arranged as follows so
+that no beat is lost or repeated.
 
 The weight skid buffer and the activation input buffer have three entries
 each, one more than in release 1.1. An entry's data is clocked through its
@@ -709,14 +711,14 @@ select at full rate in every stall and bubble, because the idle port keeps
 its ready at 1, and would cost the stalled-power bar several points. The
 registered valid commits the entry one cycle after its transfer, when the
 write pointer and the occupancy advance. Ready for the next cycle is
-registered as follows, where ``count`` is the occupancy before the edge,
-``registered_push`` the beat transferred at the previous edge and not yet
-counted, and ``present_ready`` stands for a beat that may transfer at this
-edge, whose valid is not yet known.
+registered as follows, where ``count_next`` is the occupancy after the edge,
+with the beat transferred at the previous edge counted and the popped beat
+taken off, and ``ready`` stands for a beat that may transfer at this edge,
+whose valid is not yet known.
 
 ::
 
-    next ready = (count + registered_push - pop + present_ready) <= 2
+    next ready = (count_next + ready) < 3
 
 A continuously valid stream passes at one beat a cycle. The stall
 prediction counts a beat once it is in the occupancy, one cycle after its
@@ -725,8 +727,9 @@ transfer. A GEMV's first pop therefore comes one cycle later than in release
 cycles after its transfer.
 
 The result drain keeps two row blocks and one beat, as in release 1.1. Its
-full prediction reads only the registered ``res_tready``, so it cannot count
-a transfer of the head in the same cycle and takes the head as staying. A
+full prediction leaves out a transfer of the head in the same cycle and
+takes the head as staying, so ``res_tready`` reaches no logic toward the
+stall. A
 full drain therefore releases the stall one cycle later than in release 1.1,
 once at each release, and ``res_tvalid`` does not drop for it. A third
 entry would not save that cycle, because it is full too whenever the drain
@@ -752,10 +755,13 @@ every clock gate's test enable and every scan flip-flop's scan enable
 through a buffer tree that the flow builds, and the test protocol is release
 1.1's (interface specification, section 9). In functional mode its budget to
 a test enable is 800 - 470 - 28 = 302 ps, less the time by which the clock
-gate is clocked ahead of the registers and the gate's own setup. The grade
-meets it by moving the SRAM clock gates onto the leaf tree (section 12.8)
-and by the repairs at high effort. The clock gates' test enables get a
-branch of the tree of their own only where the repairs leave them short.
+gate is clocked ahead of the registers and the gate's own setup of about
+50 ps. A gate that clocks 256 registers needs two buffer levels behind it,
+and the tree then clocks it about 120 ps ahead of the mean register arrival,
+which leaves too little. The grade meets the budget by moving the SRAM clock
+gates onto the leaf tree (section 12.8), by copying each bank's clock gate
+until no copy clocks more than 32 registers, so that one buffer level or
+none follows it, and by the repairs at high effort.
 
 A scan enable registered at the pin was reviewed as a fallback and
 withdrawn (design review, section 6.3). It would make every edge after a
@@ -797,17 +803,44 @@ settings. The copy takes the following from release 1.1 or builds it anew.
   ``scan_out`` is not an inserted port, so the equivalence checks compare it
   with the RTL's 0 with ``scan_en`` held at 0.
 * The SRAM clock gates are joined to the leaf tree (section 12.8).
+* Before the first repair, each clock gate is copied until no copy clocks
+  more than 32 registers. Each copy takes the same clock, enable and test
+  enable, and the registers of one part of its bank, split by location
+  (220 copies). The gates of the RTL keep their names.
+* The repairs run at high effort, which rebuilds late logic and the
+  ``scan_en`` tree. The ``scan_out`` gates are kept as built, since a repair
+  at that effort had merged each pair into one AND2.
+* The ECO stage after routing repeats its repairs, hold after every setup
+  repair, until nothing is violated or a pass leaves the violations no
+  smaller, and reports each pass.
+* The timing models are written with a margin for the interpolation between
+  table points: each table gets twice its largest shortfall at the midpoints
+  of its intervals, and the comparison with the block also runs on a grid of
+  those midpoints. Each output's ``max_capacitance`` is cut to the load at
+  which its transition table reaches its ``max_transition``.
 
 12.10 Status
 ------------
 
-No layout of the grade's RTL has been signed off, and none of the figures
-of this section has yet been measured on it. Run r13 records the synthesized
-and placed cell counts and the starting utilization. Run r13 records the
-placed and routed setup slack at SS and hold slack at FF, with the lane
-stages at edges 7 to 9 and the port paths of section 12.6. Run r13 records
-the slack of ``scan_en`` at the test enables and scan enables, and of the
-chain ends to ``scan_out``. Run r13 records the hold buffers on the SRAM
-inputs. Run r13 records the SLVT share, the stalled and bubble power and the
-static drop, which rests on the SRAM's typical view and is an estimate. Run
-r13 records the throughput of the workload run.
+The grade was signed off on its development build (run r13). Its main
+figures are given in the following table; the release notes give those of
+the release build.
+
+==================================== ============================================
+Figure                               Grade (run r13)
+==================================== ============================================
+Setup slack, func at SS              +3.0 ps (``scan_en`` to a copy of a clock gate)
+Hold slack, func at FF               +3.9 ps (a write-data register to an SRAM)
+Setup slack, shift at SS             +6,652 ps
+Port skew at SS                      11.9 ps of the 40 ps bar
+Synthesized, final cells             25,759 and 32,948 (240 spares)
+Starting, placed utilization         58.24% and 59.74% of the 60% ceiling
+SLVT share                           8.4%
+Stalled and bubble power             9.9% and 9.9% of full load
+Static IR drop, each SRAM at 5.9 mW  1.63% (11.4 mV), an estimate
+Throughput                           63.47 nonzeros a cycle
+==================================== ============================================
+
+Both slacks are thin. The lanes' edges 7 and 8 and ``scan_en`` to the
+copied clock gates' test enables lie within 3 to 8 ps of the period. The
+static drop rests on the SRAM's typical view and is an estimate.

@@ -106,3 +106,13 @@ ci-grade-four-state: grade-source
 	$(GRADE_MAKE) four-state-rtl four-state-synth
 
 .PHONY: ci-grade-function ci-grade-bench-sim ci-grade-flow ci-grade-early ci-grade-layout ci-grade-four-state
+
+# ---- Picture ------------------------------------------------------------------
+
+grade-picture: grade
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(GRADE_RESULTS)/6_final.def PICTURE_RESOLUTION=0.35 \
+	    PICTURE_FILE=$(abspath doc/layout_1250.png) \
+	    openroad -no_init -no_splash -threads 1 -exit flow/picture.tcl > $(GRADE_BUILD)/picture.log 2>&1 \
+	    || { tail -20 $(GRADE_BUILD)/picture.log; exit 1; }
+
+.PHONY: grade-picture

@@ -5,47 +5,48 @@ accelerator. It multiplies a 2:4-sparse INT4 weight matrix, streamed in on a
 512-bit AXI4-Stream port, by an INT8 activation vector held in eight
 256x64 SRAMs, and returns exact INT32 row sums on a 64-bit stream. Eight row
 lanes take 64 nonzeros a cycle. The block is a flat ASAP7 hard macro,
-`maunder_gemv`, at 941 ps (1.0625 GHz) at SS 0.63 V 100 C.
+`maunder_gemv`, built in two grades: 941 ps (1.0625 GHz, releases 1.0 and
+1.1) and 800 ps (1.25 GHz, release 2.0), both at SS 0.63 V 100 C.
 
-<img src="doc/layout.png" alt="Routed layout of maunder_gemv, release 1.1" width="240">
+<img src="doc/layout_1250.png" alt="Routed layout of maunder_gemv, release 2.0" width="240">
 
 ## Status
 
-Release 1.1. It is release 1.0's layout with one metal-only change: each
-`scan_out` port is gated by `scan_en` from 16 spare gates, so it is 0 in
-functional mode. No cell is added, removed, moved or resized, 32 nets are
-routed again, and only M1 to M6 and the vias V1 to V5 change. A clean
-rebuild of commit `83bcefb` rebuilt release 1.0 with the GDS and views of
-its release notes and gave SIGNOFF PASS on it, then built the change and
-gave SIGNOFF PASS on release 1.1, and both also passed against the release
-bars, with every project check passing on both (run r12). Only documents
-and the listing of the DRC windows change after that commit. The RTL is frozen at commit `ba22a27`, and the die
-is 121.554 by 156.600 um (19,035 um2), the outline frozen with it. The
-chip's integration owner has not yet accepted the views. The release notes
-are in [doc/release.rst](doc/release.rst).
+Release 2.0 is the 1,250 MHz grade, level `maunder_gemv_1250`. It is a
+drop-in replacement of release 1.1: the same top module, ports, outline
+(121.554 x 156.600 um), pins and their order, keep-out, routing layers and
+M8/M9 grid, held to release 1.1's final layout by the sign-off's frozen
+check, and an abstract byte-equal to release 1.1's. Its lanes hold carry-save
+pairs between stages, `wgt_tvalid` and `act_tvalid` are registered at their
+pins with three-entry input buffers, its clock gates are copied until each
+clocks at most 32 registers, and the SRAMs' gates hang on the leaf tree
+(design specification, section 12). The development build gave SIGNOFF PASS
+(run r13); the release build from a clean checkout is run r14 (release
+notes, section 8). Releases 1.0 and 1.1 are unchanged and still build with
+the checksums of their release notes. The chip's integration owner has not
+yet accepted the views of any release.
 
-The targets of the specification against the measured figures of release
-1.1 in run r12 are given in the following table.
+The targets of the specification against the measured figures are given in
+the following table, for release 1.1 (run r12) and the grade (run r13).
 
-| Target | Bar | Measured | Measured by |
-|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 941 ps | +29.1 ps slack (func), +6,533 ps (shift) | `signoff` slack |
-| Hold at FF | no negative slack | +8.5 ps | `signoff` slack |
-| Uncertainty, OCV | 28 ps setup, 8 ps hold, 5% derates | in both SDCs | `signoff` sdc |
-| Port delays | wgt 375 ps, act and res 470 ps, rst_n 420 ps | met, port skew 13.1 ps | `signoff` sdc, slack, clocks |
-| Starting utilization | 54% | 53.96% | `make check-layout` |
-| SLVT share | at most 35% of cells | 7.1% | `make vt-share` |
-| Static IR drop, each SRAM at 5 mW | at most 3% a rail | 1.42% (9.9 mV), estimate | `signoff` ir |
-| Stalled standard-cell power | at most 18% of full load | 7.0% stalled, 7.0% in a bubble | `make stall-power` |
-| Throughput | at least 60 nonzeros a cycle | 63.5 | testbench `+test=workload` |
-| Keep-out | 25 x 25 um, north-east, no cells or M1-M7 routing | empty and blocked | `make check-layout` |
-| Routing layers | signals M1 to M7, grid to M9 | signals M2 to M7 | `signoff` routing |
-| Size | about 20,000 synthesized cells, at most 40,000 | 19,900 synthesized, 24,138 placed with 240 spare cells, 16 gates of them in use | `signoff` size, placement |
-| Outline | die at most 19,036 um2 | 19,035 um2 | `signoff` goals |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30, 20 of 20 | `signoff` coverage, mutants |
-| Metal-only change | no cell changed, cells, clock tree, pins and layers above M6 as in release 1.0 | 0 cells added, removed, moved or resized; 32 nets routed again | `signoff` frozen, goals |
-| `scan_out` in functional mode | 0 while `scan_en` is 0 | proved equal to the RTL's 0 | `signoff` equiv, rtl |
-| Timing models | no arc shorter than the block's own timing | worst -0.03 ps at the nominal point, within 0.05 ps | `make model-compare` |
+| Target | Bar, 941 ps grade | Release 1.1 (r12) | Bar, 1,250 MHz grade | Release 2.0 (r13) | Measured by |
+|---|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C | 941 ps | +29.1 ps (func), +6,533 ps (shift) | 800 ps | +3.0 ps (func), +6,652 ps (shift) | `signoff` slack |
+| Hold at FF | no negative slack | +8.5 ps | no negative slack | +3.9 ps | `signoff` slack |
+| Uncertainty, OCV | 28 / 8 ps, 5% | in both SDCs | 28 / 8 ps, 5% | in both SDCs | `signoff` sdc |
+| Port delays | wgt 375, act/res 470, rst_n 420 ps | met, port skew 13.1 ps | unchanged | met, port skew 11.9 ps | `signoff` sdc, slack, clocks |
+| Starting utilization | 54% | 53.96% | at most 60% in 1.1's outline | 58.24% | `make check-layout` |
+| SLVT share | at most 35% of cells | 7.1% | at most 35% | 8.4% | `make vt-share` |
+| Static IR drop | at most 3% a rail, SRAM at 5 mW | 1.42%, estimate | at most 3%, SRAM at 5.9 mW | 1.63% (11.4 mV), estimate | `signoff` ir |
+| Stalled standard-cell power | at most 18% of full load | 7.0% stalled, 7.0% bubble | at most 18% | 9.9% stalled, 9.9% bubble | `make stall-power` |
+| Throughput | at least 60 nonzeros a cycle | 63.5 | at least 60 | 63.47 | testbench `+test=workload` |
+| Keep-out | 25 x 25 um north-east | empty and blocked | unchanged | empty and blocked | `make check-layout` |
+| Routing layers | signals M1 to M7, grid to M9 | signals M2 to M7 | unchanged | signals M2 to M7 | `signoff` routing |
+| Size | at most 40,000 cells | 19,900 synthesized | at most 40,000 | 25,759 synthesized, 32,948 in the final layout with 240 spare cells | `signoff` size |
+| Outline | die at most 19,036 um2 | 19,035 um2 | 19,034 to 19,036 um2, pins as 1.1 | 19,035 um2, frozen check passed | `signoff` goals, frozen |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 30 of 30, 20 of 20 | same | 100%; 29 of 30, 20 of 20 | `signoff` coverage, mutants |
+| `scan_out` in functional mode | 0 while `scan_en` is 0 | proved equal to the RTL's 0 | same | proved equal to the RTL's 0 | `signoff` equiv, rtl |
+| Timing models | no arc shorter than the block | worst -0.03 ps at the nominal point | same, between points too | see the release notes | `make model-compare` |
 
 ## Build and test
 
@@ -60,11 +61,14 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff` on the sources, testbench, coverage and mutants, the
-twelve testbench runs in the team's simulator, the flow
-through global placement with its checks and the proof that its netlist
-equals the RTL, the early sign-off of the placed layout, the floorplan and
-scan check and its planted faults, and the four-state reset simulation.
+It runs, for the 941 ps block and again for the 1,250 MHz grade, `signoff`
+on the sources, testbench, coverage and mutants, the twelve testbench runs
+in the team's simulator, the flow through global placement with its checks
+and the proof that its netlist equals the RTL, the early sign-off of the
+placed layout, the floorplan and scan check (for the grade with its pins
+against release 1.1's abstract), and the four-state reset simulation; for
+the 941 ps block also the planted faults of the layout check and the
+failing cases of the bench and four-state runs.
 
 The other targets are listed in the following table.
 
@@ -85,7 +89,11 @@ The other targets are listed in the following table.
 | `make scan-enable` | timing of `scan_en` through the `scan_out` gates in scan shift |
 | `make views-keep` | the views of release 1.1 into `views/` |
 | `make release-1.0-checksums` | release 1.0's GDS, netlist, parasitics and views against its release notes |
-| `make signoff` | release 1.0 from a clean checkout with its sign-off, checks, views and model comparison, then release 1.1 with the same |
+| `make grade`, `grade-place`, `grade-cts`, `grade-route` | the 1,250 MHz grade up to that stage, from a copy of the sources with release 1.1's and the grade's patches, in `build/grade_1250/` |
+| `make grade-views`, `grade-checks` | the grade's views, and the project's checks on it (scan shift, four-state, threshold share, stalled power, bench, model comparison and its bad inputs, layout check) |
+| `make grade-views-keep`, `grade-lef-compare` | the grade's views into `views/` as `maunder_gemv_1250*`, and its abstract against release 1.1's |
+| `make grade-picture` | the grade's layout picture, `doc/layout_1250.png` |
+| `make signoff` | release 1.0 from a clean checkout with its sign-off, checks, views and model comparison, then release 1.1 and the 1,250 MHz grade with the same |
 
 `build/` may be a link to a cache folder. Each stage reruns only when the
 content of its inputs changes.
@@ -95,7 +103,12 @@ where it breaks timing, and takes a list of metal-only netlist changes that
 use the spare cells. The integration notes give the format. Release 1.1 is
 such a change. Its flow and test changes are patches in `eco/release_1_1/`,
 applied by make to a copy of the sources, so that the sources themselves
-still build release 1.0 with the checksums of its release notes.
+still build release 1.0 with the checksums of its release notes. The
+1,250 MHz grade is built the same way: its RTL stands in `rtl/grade_1250/`,
+its design file in `design_1250.json`, its constraints in
+`constraints/func_1250.sdc`, and its flow, check and model-writer changes
+are patches in `grade_1250/`, applied after release 1.1's. Its repairs run
+at high effort through a hook in `tools/`.
 
 ## Documents
 
@@ -103,7 +116,7 @@ still build release 1.0 with the checksums of its release notes.
 - [Interface specification](doc/interface.rst): ports, formats and every outcome at the ports.
 - [Integration notes](doc/integration.rst): views, pins, supply and rules for the neighbours.
 - [Design review](doc/design_review.rst): findings on the plan and what covers them.
-- [Release notes](doc/release.rst): releases 1.0 and 1.1, their views and checksums.
+- [Release notes](doc/release.rst): releases 1.0, 1.1 and 2.0, their views and checksums.
 - [Runs](runs/runs.rst): the table of runs and a record of each decisive one.
 
 ## Repository
@@ -112,7 +125,7 @@ The folders of the repository are listed in the following table.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file; `rtl/grade_1250/` holds the grade's own units |
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking testbench and the SRAM model |
 | `constraints/` | SDC by mode |
@@ -122,7 +135,8 @@ The folders of the repository are listed in the following table.
 | `signoff/` | sign-off configuration, locked limits, bump feed points |
 | `tests/cases/` | bad inputs that the project's checks must fail on |
 | `eco/` | release 1.1: change list, its query, and the patches of its flow and tests |
-| `views/` | abstract, timing models and constraints of release 1.1 as handed off |
+| `grade_1250/` | the 1,250 MHz grade: make include and the patches of its flow, checks and model writer |
+| `views/` | abstract, timing models and constraints of release 1.1, and of the grade as `maunder_gemv_1250*`, as handed off |
 | `runs/` | run table and records |
 
 ## Open items
@@ -152,18 +166,42 @@ The folders of the repository are listed in the following table.
   to the third edge of a reset, and a beat already in the write register is
   written at its first edge. The plan asked for nothing to be written or
   read in reset. No stored word that a later GEMV reads is changed by them.
-- The ECO stage's repairs have run only on trials with tightened
-  constraints (runs r08 and r12). Its hold repair closed hold there, but its
-  slew and load repair left setup at -67.3 ps and hold at -2.7 ps, because
-  the stage runs each repair once and does not mend what an earlier repair
-  breaks. It then stops with the violations listed.
-- The timing models are compared with the block at the nominal point and at
-  the four outer points of each table. Between index points they can be
-  short by up to 0.28 ps (the late clock-to-output of `scan_out[7]` at SS),
-  which the chip's timing should allow for. The minimum period and pulse
-  width of `clk`, the clock tree tables and the output transitions are not
-  compared, and `scan_out`'s transition tables reach 567 ps at 46.08 fF,
-  beyond the 320 ps limit, as the writer gives them.
+- Releases 1.0 and 1.1 keep their ECO stage, which runs each repair once.
+  The grade's ECO stage repeats its repairs until nothing is violated or a
+  pass gains nothing (run r13, on trials only, since the grade's routed
+  layout needed no repair). Its passes can still trade setup against hold
+  and stop with both short.
+- Release 1.1's timing models are compared with the block at the nominal
+  point and at the four outer points of each table. Between index points
+  they can be short by up to 1.02 ps at SS (the late clock-to-output of
+  `scan_out[6]` at a clock transition of 60 ps, measured in run r13 on a
+  grid of midpoints; 0.28 ps was the figure at the writer's own points),
+  which the chip's timing should allow for. Their `scan_out` transition
+  tables reach 601 ps at the 46.08 fF `max_capacitance`, beyond the 320 ps
+  limit, so `scan_out` should drive no more than about 25 fF at SS. The
+  grade's models carry a margin for the interpolation and honest
+  `max_capacitance` values. In both, the minimum period and pulse width of
+  `clk`, the clock tree tables and the output transitions are not compared.
+- The grade's slacks are thin: setup +3.0 ps and hold +3.9 ps. The lanes'
+  edges 7 and 8 and `scan_en` to the copied clock gates' test enables lie
+  within 3 to 8 ps of the period.
+- One mutant of the grade survives the testbench: a propagate bit of edge
+  8's 15-bit adder in lane 4 stuck at 1. The locked testbench's extremes run
+  gives lane 4 a scale of 0 on the patterns that would show it, so no run
+  sees it. The bar (26 of 30) is met with 29 of 30; a run that rotates the
+  extreme patterns over the lanes would catch it, and the testbench is
+  locked.
+- 184 register bits of the grade's lanes, 23 in each lane's edge-8
+  carry-save pair, load a constant from a tie cell: the upper words of the
+  pair that the scale tree's bias fixes. They serve no function, cost about
+  184 flip-flops, and are kept because registers are kept as written for
+  the equivalence checks. The flow checks count and name them apart from
+  the unconstrained endpoints. Narrowing the pair and adding the bias at
+  edge 9 would remove them; that is an RTL change for a later release.
+- The grade's path from `scan_en` to `scan_out` in scan shift is not timed
+  by a check of the project's own, as release 1.1's is by `make
+  scan-enable`; the sign-off times the chain ends to `scan_out` in both
+  modes.
 - The equivalence checks see only the functional side of the `scan_out`
   gate. Its shift side rests on the scan shift simulation, and the path
   from `scan_en` to `scan_out` on the project's own check (`make
