@@ -173,6 +173,7 @@ signoff:
 	$(MAKE) grade-views || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) grade-checks || status=1; \
+	$(MAKE) grade-checksums || status=1; \
 	exit $$status
 
 .PHONY: signoff

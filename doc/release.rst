@@ -233,3 +233,95 @@ and what the chip supplies.
 * The chip's integration owner has not accepted the views.
 * The figures that rest on the SRAM's typical-only view stay estimates until
   the memory's own views at SS and FF are available.
+
+8. Release 2.0
+==============
+
+8.1 Release
+-----------
+
+Release 2.0 is the 1,250 MHz grade of ``maunder_gemv``, the level
+``maunder_gemv_1250``, at 800 ps at SS 0.63 V 100 C with hold at FF. It
+replaces release 1.1 in the chip without a change there: its ports, pins
+and their order, outline and M8, V8 and M9 layers are held to release 1.1's
+final layout by the sign-off's frozen check, and its abstract is byte-equal
+to release 1.1's. Its function is release 1.1's, judged by the same
+testbench and reference model, and its port behaviour differs only as the
+interface specification, section 11, gives. The design is given in the
+design specification, section 12. A clean checkout of commit ``fe093d4``
+built with ``make signoff`` rebuilt release 1.0 with the checksums of
+section 7 and release 1.1 with those of section 4, each with SIGNOFF PASS,
+then built the grade and gave SIGNOFF PASS on it, with every check of the
+project passing (run r14). The grade's figures and views are those of the
+development build of run r13, byte for byte. ``make grade-checksums`` holds
+a rebuild of the grade to the checksums of section 8.3.
+
+8.2 Figures
+-----------
+
+The main figures of release 2.0 are given in the following table beside
+those of release 1.1.
+
+==================================== ==================== =========================
+Figure                               Release 1.1 (r12)    Release 2.0 (r13, r14)
+==================================== ==================== =========================
+Period                               941 ps               800 ps
+Setup slack, func at SS              +29.1 ps             +3.0 ps
+Hold slack, func at FF               +8.5 ps              +3.9 ps
+Setup slack, shift at SS             +6,532.9 ps          +6,652 ps
+Port skew at SS                      13.1 ps              11.9 ps
+Synthesized cells                    19,900               25,759
+Cells in the final layout            24,138               32,948
+Starting utilization                 53.96%               58.24%
+SLVT share                           7.1%                 8.4%
+Static IR drop                       1.42%, estimate      1.63% (11.4 mV), estimate
+Stalled and bubble power             7.0% and 7.0%        9.9% and 9.9%
+Throughput (nonzeros a cycle)        63.5                 63.47
+Coverage, mutants                    100%; 30/30, 20/20   100%; 29/30, 20/20
+==================================== ==================== =========================
+
+8.3 Views
+---------
+
+The views of release 2.0 and their SHA-256 are given in the following
+table. The files kept in ``views/`` under the names ``maunder_gemv_1250*``
+equal these, and the grade's sign-off holds them equal to a rebuild. The top
+cell of every view is ``maunder_gemv``.
+
+=================================== ============ ==================================================================
+View                                Kept         SHA-256
+=================================== ============ ==================================================================
+``maunder_gemv.gds``                build only   ``4b03a4f44d22e47cc298faf5005e5ed11c20450e7d9f33f258ba46a58955e0ac``
+``maunder_gemv.lef``                as ``_1250`` ``6432bdeb5ff1ac2b9e2bf155d78b55daba4c90a422593b407cad708da05b6624``
+``maunder_gemv_SS.lib``             as ``_1250`` ``abeeccc44c7ae47f365b82b1e1c13b95ccde78c8905fdf46d7de336b2bc477d0``
+``maunder_gemv_FF.lib``             as ``_1250`` ``4ec2469676281d470b89215f4783cf895a20af3ba19525d1ed57d7af51e1cc61``
+``maunder_gemv.v``                  build only   ``b2a16c8f800bd8bf4337231a720956f8507750a2b3f19037e1f57ddedc4ac8b9``
+``maunder_gemv.spef``               build only   ``a635658a74b847032067bed24f62b5bc10898a9d86a15056f38f695596bd66bd``
+``maunder_gemv_func.sdc``           as ``_1250`` ``d4e4addee64ca2a8588a46cdbb0a8b13c560dd3e5f6d420515b96eda6f65e819``
+``maunder_gemv_shift.sdc``          as ``_1250`` ``1c0128dc9057207a35a72efe69647cdaa7008a77104b790a49f0ec9d6c4102fa``
+=================================== ============ ==================================================================
+
+The abstract has the same checksum as release 1.1's. The timing models
+carry a margin for interpolation between their points, and each output's
+``max_capacitance`` is cut to the load at which its transition reaches
+``max_transition`` (integration notes, section 9).
+
+8.4 Known limitations
+---------------------
+
+* Both slacks are thin, +3.0 ps setup and +3.9 ps hold. The lanes' edges 7
+  and 8 and ``scan_en`` to the copied clock gates' test enables lie within
+  3 to 8 ps of the period.
+* 184 register bits of the lanes' edge-8 carry-save pairs load a constant
+  from a tie cell. They serve no function and are kept because registers are
+  kept as written for the equivalence checks.
+* One mutant survives the testbench (a propagate bit of edge 8's adder in
+  lane 4), because the locked testbench's extremes run gives that lane a
+  scale of 0 on the patterns that would show it.
+* The SRAM has a typical timing view only, so SRAM paths, the SRAMs' power
+  and the static drop are estimates, and DRC and LVS take the macro as a
+  black box. DRC covers 42 of the die's 208 windows in each run, and no
+  further draws were run on the grade.
+* The path from ``scan_en`` to ``scan_out`` in scan shift has no check of
+  the project's own for the grade, as release 1.1's ``make scan-enable`` is.
+* The chip's integration owner has not accepted the views.

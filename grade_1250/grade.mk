@@ -116,3 +116,12 @@ grade-picture: grade
 	    || { tail -20 $(GRADE_BUILD)/picture.log; exit 1; }
 
 .PHONY: grade-picture
+
+# ---- Release 2.0 checksums ----------------------------------------------------
+
+# A rebuild of the grade from these sources must give the GDS, netlist,
+# parasitics and views of its release notes.
+grade-checksums: grade-views
+	cd $(GRADE_RESULTS) && sha256sum -c $(abspath $(GRADE_DIR))/release_2_0.sha256
+
+.PHONY: grade-checksums
