@@ -103,11 +103,13 @@ View                        Kept         SHA-256
   constant in both modes.
 * The timing models are compared with the block at the nominal point and at
   the four outer points of every table. Between index points they can be
-  short of the block by up to 0.28 ps, and the minimum period, pulse width,
-  clock tree tables and output transitions are not compared (integration
-  notes, section 2.2). ``scan_out``'s transition tables reach 567 ps at their
-  largest load of 46.08 fF, beyond the 320 ps limit, as the writer gives
-  them.
+  short of the block by up to 0.28 ps at the writer's own points and 1.02 ps
+  at SS on a grid of interval midpoints (run r13), and the minimum period,
+  pulse width, clock tree tables and output transitions are not compared
+  (integration notes, section 2.2). ``scan_out``'s transition tables reach
+  about 600 ps at their ``max_capacitance`` of 46.08 fF, beyond the 320 ps
+  limit, so ``scan_out`` of release 1.1 should drive no more than about
+  25 fF at SS, the load at which its transition reaches 320 ps (run r13).
 * One mutant of the sign-off's draw with seed 5 survives the testbench, and
   only reasoning holds that it cannot be seen at the ports (run r12).
 * The ECO stage's repairs have run only on trials with tightened

@@ -97,7 +97,22 @@ at -5.4 ps setup and +10.2 ps hold, and one at +7.9 and +7.7 ps. The final
 layout met after routing, so the stage found no violation and changed
 nothing.
 
-5. Result
+5. Timing models
+================
+
+The grade's model writer was first run on release 1.1's routed layout. With
+the interval midpoints of every table added to the comparison, release
+1.1's writer was found short of the block by up to 1.02 ps at SS (late
+clock-to-output of ``scan_out[6]`` at a clock transition of 60 ps) and
+0.64 ps at FF, and the comparison failed with 3,366 failures. With a margin
+of twice each table's largest midpoint shortfall it gave 0 failures, and
+each of the four bad inputs, one short only between points, failed as it
+must. On that layout ``scan_out``'s transition at SS reaches 320 ps at 24.5
+to 25.5 fF, against the 46.08 fF that release 1.1's model gives as its
+``max_capacitance``. On the grade's layout the largest margins are 1.65 ps
+(late) and 1.46 ps (hold) at SS, and every output keeps at least 40 fF.
+
+6. Result
 =========
 
 The final figures are given in the following table beside release 1.1's

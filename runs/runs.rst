@@ -28,5 +28,5 @@ r10  release 1.0 from its commit    sign-off, PASS  +29.1     0         +8.5    
 r11  release 1.1, scan_out gate     sign-off, PASS  +29.1     0         +8.5       0         0    4,273       24,138  240
 r12  release 1.1, release bars      sign-off, PASS  +29.1     0         +8.5       0         0    4,273       24,138  240
 r13  1,250 MHz grade closure        sign-off, PASS  +3.0      0         +3.9       0         0    5,350       32,948  240
-r14  clean build, three levels      see its record  +3.0      0         +3.9       0         0    5,350       32,948  240
+r14  clean build, three levels      sign-off, PASS  +3.0      0         +3.9       0         0    5,350       32,948  240
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========  ======  ======
