@@ -54,4 +54,13 @@ after that commit; none of them is an input of a layout stage.
 3. Release bars
 ===============
 
-RELEASE_BARS
+The three release-bar runs took 20 minutes in all, and each ended with
+nothing open::
+
+    SIGNOFF PASS maunder_gemv_1250: 30 passed; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS maunder_gemv: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS maunder_gemv-1.1: 30 passed; not applicable: lock, antenna, levels, faults
+
+Not run here: further DRC draws of the grade beyond the 42 windows of each
+sign-off run, and a check of the project's own on the path from ``scan_en``
+to ``scan_out`` in scan shift for the grade.
