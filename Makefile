@@ -192,6 +192,24 @@ $(STAMP_DIR)/checks.pass: $(STAMP_DIR)/checks.sha
 	@cat $(RESULTS_DIR)/reports/checks.rpt
 	@touch $@
 
+# The flow checks must fail on a layout whose registers load a tie cell, find
+# exactly TIED_INPUTS of them, and fail on nothing else there. Release 2.0's
+# lanes are such a layout.
+TIED_INPUTS ?= 0
+
+checks-tied-case: $(STAMP_DIR)/checks.sha
+	@echo "flow checks on tied register inputs"
+	$(call run_layout_script,flow/checks.tcl,$(LOG_DIR)/checks_tied.log) \
+	    && { echo "the flow checks passed registers that load a tie cell"; exit 1; } || true
+	@grep -q "^inputs tied  *$(TIED_INPUTS) " $(RESULTS_DIR)/reports/checks.rpt \
+	    || { grep '^inputs tied' $(RESULTS_DIR)/reports/checks.rpt; echo "not $(TIED_INPUTS) tied register inputs"; exit 1; }
+	@! grep '^FAIL' $(RESULTS_DIR)/reports/checks.rpt | grep -v 'driven by a tie cell$$' \
+	    || { echo "the flow checks failed on more than the tied register inputs"; exit 1; }
+	@grep -m 3 '^FAIL' $(RESULTS_DIR)/reports/checks.rpt
+	@echo "the flow checks failed on the $(TIED_INPUTS) tied register inputs alone, as they must"
+
+.PHONY: checks-tied-case
+
 # ---- Equivalence --------------------------------------------------------------
 
 INPUTS_reference   := $(RTL_FILES) design.json $(SETTINGS) tools/tools.mk

@@ -55,8 +55,9 @@ foreach inst [$block getInsts] {
         if {![get_property $pin is_clock]} { lappend endpoints $pin }
     }
 }
-# A register input that a tie cell drives has no path to time. It is counted
-# and named in the report apart from the unconstrained endpoints, which fail.
+# A register input that a tie cell drives loads a constant, so the register
+# serves no function. It fails apart from the other unconstrained endpoints,
+# under its own name.
 proc tied {pin} {
     set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
@@ -65,17 +66,18 @@ proc tied {pin} {
 }
 
 set unconstrained 0
-set constant {}
+set constant 0
 foreach pin $endpoints {
     if {[get_property $pin slack_max] > 1e29} {
         if {[tied $pin]} {
-            lappend constant [get_full_name $pin]
+            if {[incr constant] <= 20} { fail "register input [get_full_name $pin] is driven by a tie cell" }
         } elseif {[incr unconstrained] <= 20} {
             fail "unconstrained endpoint [get_full_name $pin]"
         }
     }
 }
 if {$unconstrained > 20} { fail "[expr {$unconstrained - 20}] more unconstrained endpoints" }
+if {$constant > 20} { fail "[expr {$constant - 20}] more register inputs driven by a tie cell" }
 
 # ---- Macros -------------------------------------------------------------------
 
@@ -134,8 +136,7 @@ foreach net [list $POWER_NET $GROUND_NET] {
 set report [open $REPORTS_DIR/checks.rpt w]
 puts $report "endpoints checked  [llength $endpoints]"
 puts $report "macros checked     [expr {[llength $macros] / 2}]"
-puts $report "inputs tied        [llength $constant] register inputs driven by a tie cell, untimed"
-foreach name [lrange $constant 0 9] { puts $report "  $name" }
+puts $report "inputs tied        $constant register inputs driven by a tie cell"
 foreach text $failures { puts $report "FAIL $text" }
 puts $report [expr {[llength $failures] ? "checks FAILED" : "checks passed"}]
 close $report
