@@ -46,7 +46,7 @@ eco-changes-check: $(ECO_BUILD)/changes.txt
 eco-source:
 	@mkdir -p $(ECO_SOURCE)
 	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(ECO_SOURCE)
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES); do patch -s --no-backup-if-mismatch -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
 	@mkdir -p $(ECO_RESULTS)
 	for file in $(ECO_SEED); do cmp -s $(RESULTS_DIR)/$$file $(ECO_RESULTS)/$$file || cp $(RESULTS_DIR)/$$file $(ECO_RESULTS)/; done
 
@@ -76,26 +76,37 @@ release-1.1-checks: release-1.1
 
 # Setup at SS and hold at FF, with scan_en free in the shift constraints. The
 # case must fail, with the shift budget outside scan_out cut to 0.1 ns short
-# of the period.
+# of the period. The 1,250 MHz grade runs the same check on its own layout,
+# with the script and constraints of its copy of the sources.
 SCAN_ENABLE_DIR := $(ECO_BUILD)/scan_enable
 
-# $(1) corner, $(2) log file, $(3) further variables
-scan_enable_run = $(3) LAYOUT_DEF=$(ECO_RESULTS)/6_final.def SPEF=$(ECO_RESULTS)/6_final.spef CORNER=$(1) \
-    timeout 900 openroad -no_init -no_splash -threads 1 -exit $(ECO_DIR)/scan_enable.tcl > $(2) 2>&1
+# $(1) corner, $(2) log file, $(3) further variables, $(4) layout folder,
+# $(5) source folder
+scan_enable_run = $(3) LAYOUT_DEF=$(4)/6_final.def SPEF=$(4)/6_final.spef CORNER=$(1) \
+    timeout 900 openroad -no_init -no_splash -threads 1 -exit $(5)/$(ECO_DIR)/scan_enable.tcl > $(2) 2>&1
+
+# $(1) layout folder, $(2) source folder, $(3) report folder
+define scan_enable_check
+@mkdir -p $(3)
+status=0; for corner in SS FF; do \
+    $(call scan_enable_run,$$corner,$(3)/$$corner.log,,$(1),$(2)) || status=1; \
+    grep -E '^(PASS|FAIL)' $(3)/$$corner.log || { tail -5 $(3)/$$corner.log; status=1; }; \
+done; exit $$status
+endef
+
+define scan_enable_case
+@mkdir -p $(3)
+$(call scan_enable_run,SS,$(3)/case.log,OUTSIDE_NS=9.9,$(1),$(2)) \
+    && { echo "the scan_en check passed a budget that leaves no time"; exit 1; } || true
+@grep '^FAIL' $(3)/case.log || { tail -5 $(3)/case.log; exit 1; }
+@echo "the scan_en check failed on the short budget, as it must"
+endef
 
 scan-enable: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef $(ECO_DIR)/scan_enable.tcl
-	@mkdir -p $(SCAN_ENABLE_DIR)
-	status=0; for corner in SS FF; do \
-	    $(call scan_enable_run,$$corner,$(SCAN_ENABLE_DIR)/$$corner.log) || status=1; \
-	    grep -E '^(PASS|FAIL)' $(SCAN_ENABLE_DIR)/$$corner.log || { tail -5 $(SCAN_ENABLE_DIR)/$$corner.log; status=1; }; \
-	done; exit $$status
+	$(call scan_enable_check,$(ECO_RESULTS),.,$(SCAN_ENABLE_DIR))
 
 scan-enable-case: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef $(ECO_DIR)/scan_enable.tcl
-	@mkdir -p $(SCAN_ENABLE_DIR)
-	$(call scan_enable_run,SS,$(SCAN_ENABLE_DIR)/case.log,OUTSIDE_NS=9.9) \
-	    && { echo "the scan_en check passed a budget that leaves no time"; exit 1; } || true
-	@grep '^FAIL' $(SCAN_ENABLE_DIR)/case.log || { tail -5 $(SCAN_ENABLE_DIR)/case.log; exit 1; }
-	@echo "the scan_en check failed on the short budget, as it must"
+	$(call scan_enable_case,$(ECO_RESULTS),.,$(SCAN_ENABLE_DIR))
 
 .PHONY: scan-enable scan-enable-case
 

@@ -56,11 +56,21 @@ grade-check-layout: grade-source
 grade-checks: grade
 	status=0; \
 	$(GRADE_MAKE) -k checks model-compare model-compare-case || status=1; \
+	$(MAKE) grade-scan-enable grade-scan-enable-case || status=1; \
 	$(GRADE_LAYOUT_CHECK) || status=1; \
 	$(GRADE_LAYOUT_CHECK) LAYOUT_CHECK_DEF=$(GRADE_RESULTS)/6_final.def || status=1; \
 	exit $$status
 
+# Timing of scan_en through the scan_out gates in scan shift, as for release
+# 1.1
+grade-scan-enable: grade
+	$(call scan_enable_check,$(GRADE_RESULTS),$(GRADE_SOURCE),$(GRADE_BUILD)/scan_enable)
+
+grade-scan-enable-case: grade
+	$(call scan_enable_case,$(GRADE_RESULTS),$(GRADE_SOURCE),$(GRADE_BUILD)/scan_enable)
+
 .PHONY: grade-synth grade-place grade-cts grade-route grade grade-views grade-check-layout grade-checks
+.PHONY: grade-scan-enable grade-scan-enable-case
 
 # ---- Kept views ---------------------------------------------------------------
 
