@@ -146,7 +146,13 @@ DROP_MAP_IR ?= build/signoff/$(DESIGN)/ir
 drop-map:
 	python3 flow/drop_map.py $(DROP_MAP_IR) $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/reports/drop_map.png
 
-.PHONY: clock-report picture drop-map
+# Standard-cell power of the last whole sign-off by cell class and by unit
+POWER_SPLIT_FROM ?= build/signoff/$(DESIGN)/power/instances.tsv
+
+power-split: $(RESULTS_DIR)/6_final.v
+	python3 scripts/power_split.py $(POWER_SPLIT_FROM) $< $(LAYOUT_LEFS)
+
+.PHONY: clock-report picture drop-map power-split
 
 # ---- Sign-off -----------------------------------------------------------------
 

@@ -130,6 +130,11 @@ grade-picture: grade
 
 .PHONY: grade-picture
 
+grade-power-split: grade-source
+	$(GRADE_MAKE) power-split POWER_SPLIT_FROM=$(abspath build/signoff/$(DESIGN)_1250/power/instances.tsv)
+
+.PHONY: grade-power-split
+
 # ---- Release 2.0 checksums ----------------------------------------------------
 
 # A rebuild of the grade from these sources must give the GDS, netlist,
