@@ -50,6 +50,13 @@ keep   = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
 reason = "the grade replaces release 1.1 in the chip's floorplan without a change there"
 
+# Lanes with every pattern of the extremes at a nonzero scale; not counted
+# by a release run
+[[extra_bench]]
+top      = "lane_extremes_tb"
+files    = ["tb/fakeram_256x64.sv", "model/gemv_model.sv", "tests/lane_extremes_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # Reserved byte of every weight segment
 [[allow]]
 what   = "unread_input"
