@@ -163,8 +163,8 @@ signoff/bumps.toml: $(RESULTS_DIR)/2_5_pdn.def scripts/bump_sources.py
 # Release 1.0 from a clean build folder, with the whole sign-off of that
 # folder, the project's own checks, the hand-off views and the comparison of
 # their timing models with the block; then release 1.1, the ECO on that
-# layout, and the 1,250 MHz grade, each with the same. All run even if one
-# fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# layout, the 1,250 MHz grade and its release 2.1, each with the same. All
+# run even if one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff:
 	$(MAKE) clean
 	$(MAKE) final signoff/bumps.toml
@@ -180,6 +180,10 @@ signoff:
 	signoff run $(GRADE_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) grade-checks || status=1; \
 	$(MAKE) grade-checksums || status=1; \
+	$(MAKE) release-2.1-views || status=1; \
+	signoff run $(R21_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) release-2.1-checks || status=1; \
+	$(MAKE) release-2.1-checksums || status=1; \
 	exit $$status
 
 .PHONY: signoff
@@ -291,7 +295,7 @@ eco-case: $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def
 .PHONY: eco-case
 
 clean:
-	rm -rf $(RESULTS_DIR) $(ECO_BUILD) $(GRADE_BUILD)
+	rm -rf $(RESULTS_DIR) $(ECO_BUILD) $(GRADE_BUILD) $(R21_BUILD)
 
 .PHONY: clean
 
@@ -365,3 +369,4 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_INPUTS)
 
 include eco/eco.mk
 include grade_1250/grade.mk
+include release_2_1/release.mk

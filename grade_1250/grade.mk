@@ -9,7 +9,6 @@
 GRADE_NAME    := grade_1250
 GRADE_DIR     := grade_1250
 GRADE_BUILD   := build/$(GRADE_NAME)
-GRADE_STAGING := $(GRADE_BUILD)/staging
 GRADE_SOURCE  := $(GRADE_BUILD)/source
 GRADE_RESULTS := $(abspath $(GRADE_BUILD))/$(DESIGN)
 GRADE_CONFIG  := signoff/$(DESIGN)_1250.toml
@@ -22,14 +21,20 @@ GRADE_OVERLAY := design_1250.json:design.json constraints/func_1250.sdc:constrai
 
 # The copy is staged and then synchronised by content, so that files which
 # did not change keep their dates and make rebuilds only what depends on
-# the others.
+# the others. Release 2.1 takes the same copy with its own patches on top.
+# $(1) build folder, $(2) patches after the grade's files
+define grade_copy
+rm -rf $(1)/staging && mkdir -p $(1)/staging $(1)/source $(abspath $(1))/$(DESIGN)
+tar -c --exclude=./build --exclude=./.git . | tar -x -C $(1)/staging
+for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -s --no-backup-if-mismatch -d $(1)/staging -p1 < $$patch || exit 1; done
+for pair in $(GRADE_OVERLAY); do cp $${pair%%:*} $(1)/staging/$${pair##*:} || exit 1; done
+for patch in $(2); do patch -s --no-backup-if-mismatch -d $(1)/staging -p1 < $$patch || exit 1; done
+rsync -rlc --delete --exclude /build $(1)/staging/ $(1)/source/
+rm -rf $(1)/staging
+endef
+
 grade-source:
-	rm -rf $(GRADE_STAGING) && mkdir -p $(GRADE_STAGING) $(GRADE_SOURCE) $(GRADE_RESULTS)
-	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(GRADE_STAGING)
-	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -s -d $(GRADE_STAGING) -p1 < $$patch || exit 1; done
-	for pair in $(GRADE_OVERLAY); do cp $${pair%%:*} $(GRADE_STAGING)/$${pair##*:} || exit 1; done
-	rsync -rlc --delete --exclude /build $(GRADE_STAGING)/ $(GRADE_SOURCE)/
-	rm -rf $(GRADE_STAGING)
+	$(call grade_copy,$(GRADE_BUILD),)
 
 .PHONY: grade-source
 
