@@ -55,7 +55,7 @@ reason = "the grade replaces release 1.1 in the chip's floorplan without a chang
 [[extra_bench]]
 top      = "lane_extremes_tb"
 files    = ["tb/fakeram_256x64.sv", "model/gemv_model.sv", "tests/lane_extremes_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+plusargs = ["+seed=1", "+seed=2", "+test=held +held_beats=31 +seed=1"]
 
 # Reserved byte of every weight segment
 [[allow]]

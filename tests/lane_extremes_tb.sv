@@ -19,9 +19,15 @@ module lane_extremes_tb;
     localparam string  CASE_FILE      = "tests/cases/g1_pairs.mem";
     localparam int     WALK_CHUNKS    = 32;
     localparam int     MIXED_GEMVS    = 24;
+    localparam int     HELD_BLOCKS    = 16;
+    localparam int     HELD_QUIET     = 200;
+    localparam int     START_GAP      = 4;
+    localparam longint HELD_LIMIT     = 2000;
 
-    real period_ns = 0.8;
-    int  seed      = 1;
+    real   period_ns  = 0.8;
+    int    seed       = 1;
+    string test_name  = "";
+    int    held_beats = -1;
 
     // Clock and ports
 
@@ -310,16 +316,12 @@ module lane_extremes_tb;
         endfunction
 
         // One scale per group
-        static function void push_mixed();
-            int         k_code;
-            int         row_code;
+        static function void push_extreme_gemv(int k_code, int row_code);
             int         words;
             bit [127:0] vector [$];
             bit [7:0]   scales [SEGMENTS];
 
-            k_code   = 1 + $urandom_range(2);
-            row_code = 1 + $urandom_range(3);
-            words    = 8 * k_code;
+            words = 8 * k_code;
 
             for (int t = 0; t < words; t++) begin
                 vector.push_back(extreme_word());
@@ -337,6 +339,15 @@ module lane_extremes_tb;
                     push_weight(extreme_beat(scales), block == 0 && t == 0);
                 end
             end
+        endfunction
+
+        static function void push_mixed();
+            int k_code;
+            int row_code;
+
+            k_code   = 1 + $urandom_range(2);
+            row_code = 1 + $urandom_range(3);
+            push_extreme_gemv(k_code, row_code);
         endfunction
 
     endclass
@@ -372,6 +383,9 @@ module lane_extremes_tb;
     int     activation_waits           = 0;
     int     result_waits               = 0;
     int     last_flags_seen            = 0;
+    int     weight_ready_low           = 0;
+    int     weight_gaps                = 0;
+    int     longest_weight_gap         = 0;
 
     bit     failed                     = 1'b0;
 
@@ -391,6 +405,8 @@ module lane_extremes_tb;
     int     activation_percent = 100;
     int     result_percent     = 100;
     longint phase_cycle        = 0;
+    bit     weights_free       = 1'b0;
+    bit     sink_stopped       = 1'b0;
 
     // Phases of gaps and back-pressure
     always @(posedge clk) begin : phase_control
@@ -407,7 +423,8 @@ module lane_extremes_tb;
         weight_item_t item;
 
         if (!(wgt_tvalid && !wgt_tready)) begin
-            if (started && weights_open && stimulus::weight_queue.size() > 0 && stimulus::chance(weight_percent)) begin
+            if (started && weights_open && stimulus::weight_queue.size() > 0
+                && (weights_free || stimulus::chance(weight_percent))) begin
                 item = stimulus::weight_queue.pop_front();
                 wgt_tdata  <= item.data;
                 wgt_tuser  <= item.user;
@@ -441,7 +458,7 @@ module lane_extremes_tb;
 
     // Never waits on the activation port (interface 7, rule 1)
     always @(posedge clk) begin : result_sink
-        res_tready <= started && stimulus::chance(result_percent);
+        res_tready <= started && !sink_stopped && stimulus::chance(result_percent);
     end
 
     // Port monitor
@@ -513,6 +530,17 @@ module lane_extremes_tb;
         result_held      = started && res_tvalid === 1'b1 && res_tready !== 1'b1;
         held_result_data = res_tdata;
         held_result_last = res_tlast;
+
+        // Runs of wgt_tready low
+        if (started && wgt_tready !== 1'b1) begin
+            weight_ready_low++;
+        end else begin
+            if (weights_open && weight_ready_low > 0) begin
+                weight_gaps++;
+                longest_weight_gap = (weight_ready_low > longest_weight_gap) ? weight_ready_low : longest_weight_gap;
+            end
+            weight_ready_low = 0;
+        end
 
         // Held cycles
         weight_waits     += int'(started && wgt_tvalid === 1'b1 && wgt_tready !== 1'b1);
@@ -588,30 +616,77 @@ module lane_extremes_tb;
         repeat (count) @(posedge clk);
     endtask
 
+    // Weight beats taken against a full drain (interface 11.3 and 12)
+    task automatic check_held_stall();
+        longint first_cycle;
+
+        first_cycle = cycle;
+        while (weight_ready_low < HELD_QUIET) begin
+            if (cycle - first_cycle > HELD_LIMIT) begin
+                fail($sformatf("held: wgt_tready did not stay 0 for %0d cycles within %0d cycles, %0d weight beats taken",
+                               HELD_QUIET, HELD_LIMIT, weights_transferred));
+                return;
+            end
+            @(posedge clk);
+        end
+
+        $display("NOTE held: %0d weight beats taken before wgt_tready stayed 0 for %0d cycles, %0d expected",
+                 weights_transferred, HELD_QUIET, held_beats);
+        $display("NOTE held: gaps in wgt_tready before the stall %0d, the longest %0d cycles",
+                 weight_gaps, longest_weight_gap);
+        if (weights_transferred != held_beats) begin
+            fail($sformatf("held: %0d weight beats taken while res_tready held a full drain, expected %0d",
+                           weights_transferred, held_beats));
+        end
+
+        // A full drain holds the stream only where a row block would complete
+        // (spec 5), so until then beats pass at one a cycle, apart from the
+        // fill at the start of the GEMV (interface 6 and 11.1)
+        if (weight_gaps > 1 || longest_weight_gap > START_GAP) begin
+            fail($sformatf("held: %0d gaps in wgt_tready before the stall, the longest %0d cycles; expected one of at most %0d at the start",
+                           weight_gaps, longest_weight_gap, START_GAP));
+        end
+    endtask
+
     initial begin
         int cases;
 
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("held_beats=%d", held_beats));
         void'($urandom(seed));
         $display("RUN lane_extremes seed %0d period %0.3f ns", seed, period_ns);
 
         // Stimulus queues
-        cases = read_cases();
-        for (int number = 0; number < cases; number++) begin
-            stimulus::push_case(case_entries[3 * number][63:0], case_entries[3 * number + 1]);
-        end
-        foreach (walks[number]) begin
-            stimulus::push_walk(walks[number], number, WALK_CHUNKS);
-        end
-        for (int number = 0; number < MIXED_GEMVS; number++) begin
-            stimulus::push_mixed();
-        end
-        if (stimulus::problem != "") begin
-            fail(stimulus::problem);
-        end
-        if (!failed) begin
-            $display("NOTE %0d G1 cases, %0d GEMVs, %0d weight beats, %0d result beats to check",
-                     cases, stimulus::gemvs, stimulus::weight_queue.size(), stimulus::result_beats);
+        if (test_name == "held") begin
+            if (held_beats < 0) begin
+                fail("+test=held needs +held_beats=N");
+            end
+            stimulus::push_extreme_gemv(1, HELD_BLOCKS);
+            weights_free = 1'b1;
+            sink_stopped = 1'b1;
+            $display("NOTE held: one GEMV of K = 128 and %0d row blocks, %0d weight beats, res_tready 0 until the stall",
+                     HELD_BLOCKS, stimulus::weight_queue.size());
+        end else if (test_name == "") begin
+            cases = read_cases();
+            for (int number = 0; number < cases; number++) begin
+                stimulus::push_case(case_entries[3 * number][63:0], case_entries[3 * number + 1]);
+            end
+            foreach (walks[number]) begin
+                stimulus::push_walk(walks[number], number, WALK_CHUNKS);
+            end
+            for (int number = 0; number < MIXED_GEMVS; number++) begin
+                stimulus::push_mixed();
+            end
+            if (stimulus::problem != "") begin
+                fail(stimulus::problem);
+            end
+            if (!failed) begin
+                $display("NOTE %0d G1 cases, %0d GEMVs, %0d weight beats, %0d result beats to check",
+                         cases, stimulus::gemvs, stimulus::weight_queue.size(), stimulus::result_beats);
+            end
+        end else begin
+            fail({"unknown test ", test_name});
         end
 
         // Reset pulse
@@ -627,6 +702,12 @@ module lane_extremes_tb;
         end
         wait_cycles(CONFIG_MARGIN);
         weights_open = 1'b1;
+
+        // Stall, then release
+        if (test_name == "held") begin
+            check_held_stall();
+            sink_stopped = 1'b0;
+        end
 
         // Run to the end
         while (stimulus::weight_queue.size() > 0 || stimulus::activation_queue.size() > 0
