@@ -13,7 +13,7 @@ more (H1 to H4), and a reading of the plan of release 1.1, the metal-only
 change that gates ``scan_out``, added nine (E1 to E9). Each finding gives the failing case, its severity, the fix now in
 the specification or the reason for none, and the test or run that covers it.
 Testbench runs are named by their plusargs. The readings of the 1,250 MHz
-grade are given in section 6.
+grade are given in section 6, and those of release 2.1 in section 7.
 
 2. First round
 ==============
@@ -394,3 +394,91 @@ following table.
      - moderate
      - Withdrawn with the registered copy. The specifications state that the grade keeps release 1.1's scan protocol (interface specification, section 11).
      - Scan shift check of the grade
+
+7. Release 2.1
+==============
+
+The plan of release 2.1 (design specification, section 13) took its levers
+from a plan of the power recovery that had been read first (PR1 to PR4).
+Its change plan, which removes registers, moves a stage boundary and the
+sequencer's lane taps, and adds a select register to the skid buffer, was
+then read before the RTL by a reviewer with no part in it (P1 to P5). The
+reviewer evaluated the scale tree as the RTL writes it for all 2^23 inputs
+and the segment-sum tree on four million inputs, and worked the sequencer's
+cases cycle by cycle. The release's runs are recorded as run r16.
+
+7.1 Plan of the power recovery
+------------------------------
+
+The findings on the plan of the power recovery are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - PR1
+     - The costed levers (constant registers, gate copies, power recovery) gave 1.0 to 1.8 mW against the 1.54 mW that 28.8 mW needs, so at the low end the block lands at 29.3 mW.
+     - serious
+     - The broadcast's second level was added as a lever, reviewed as a stage change, and each lever's cells were measured in release 2.0's sign-off before the change. The constant bits reach about 0.4 mW there and no gate's copies may be merged under PR2, so the pipeline change was taken.
+     - Sign-off goal ``stdcell_power_mw`` of release 2.1 (26.58 mW) and the lever table of the design specification, section 13.4, run r16
+   * - PR2
+     - Merged clock gate copies regain a buffer level behind them and bring ``scan_en`` at the test enables back to -8 to -28 ps, as before the copies.
+     - serious
+     - Gate copies are merged only where release 2.0's routed test-enable slack exceeds 35 ps on every copy, by a list. No gate of release 2.0 qualifies (13 of 298 gates and copies exceed 35 ps), so release 2.1 merges none.
+     - Sign-off ``slack`` of release 2.1, run r16
+   * - PR3
+     - The bias added once in the first slice's base comes out 7 x 2^23 too high for eight slices, and as a fourth operand at edge 9 it adds a compressor level to the accumulator loop.
+     - moderate
+     - The bias stays in the scale tree, and the constant bits enter the accumulator's existing 3:2 row as constants. No operand is added and nothing depends on K.
+     - The testbench's workload, random and extremes runs against the model, sign-off ``rtl`` and ``equiv``, run r16
+   * - PR4
+     - A recovery to 0 ps that then takes a hold buffer at FF fails at SS, and the ``scan_en`` tree carries the worst path while it never switches in the workload.
+     - moderate
+     - A recovery stops at +3 ps, repairs hold before its last pass and leaves the ``scan_en`` tree, the enable and test-enable nets and the ``scan_out`` gates alone. Release 2.1 ran no recovery, since the target was met without it.
+     - Sign-off ``slack`` of release 2.1, run r16
+
+7.2 Change plan
+---------------
+
+The findings on the change plan are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - The plan moved the lane taps but left the end of a GEMV on ``end_q[8]``. With K = 128 and one row block, the row-end load comes with the end bit of the item before the last, which is always 0, so no GEMV ends with ``res_tlast`` at 1. It also left open where the first-slice flag is taken, and taken from ``first_q[7]`` every row sum loses its slice 0.
+     - serious
+     - Every tap is stated in the design specification, section 13.5: ``end_q[7]``, ``first_q[6]``, the row-end load of stage 8 with ``last_q[7]``, and the shift registers one bit shorter.
+     - Every testbench run checks ``res_tlast`` and the row sums against the model, ``+test=workload`` and ``+test=random`` above all, run r16
+   * - P2
+     - The plan's list of constant bits had bit 4 of the carry word, which a segment sum of -1 at a scale of 9 sets, so that row sum comes out 16 too low. It swapped the RTL's names of the two words, and it kept ``sum_low_q[0]``, a constant bit of the segment-sum pair, so 8 constant registers would remain.
+     - serious
+     - 22 bits of the scaled pair and bit 0 of the segment-sum pair are removed, with the RTL's names (design specification, section 13.6). The lanes register 42 bits of the scaled pair.
+     - Exhaustive evaluation of the scale tree, the flow checks' count of tied register inputs (0), sign-off ``equiv`` and ``rtl``, ``tests/lane_extremes_tb.sv``, run r16
+   * - P3
+     - The lever table had no power figures and referred to a section that did not exist, and the specification stated neither PR2's rule for merging gate copies nor PR4's floor and exclusions for a recovery.
+     - moderate
+     - The lever table gives each lever's power in release 2.0, and section 13.4 states both rules.
+     - Design specification, section 13.4
+   * - P4
+     - The ports' changes were not in the interface specification. With ``res_tready`` holding a full drain and the weights streaming at K = 128, release 2.1 accepts 30 weight beats before ``wgt_tready`` stays low, against 31 in release 2.0, and row sums come one cycle earlier.
+     - minor
+     - The interface specification, section 12, states the changes. Reset length, buffer depths, configuration timing and the four-cycle gap between GEMVs are unchanged.
+     - ``+test=held`` of ``tests/lane_extremes_tb.sv`` (30 and 31 beats measured), ``+test=workload`` (2,064 cycles), run r16
+   * - P5
+     - Without the distribution register the 448 segment nets follow the head's select, which after a pop that empties the buffer points at an entry holding an old beat. Beats every third cycle switch about 224 nets twice a beat, about 0.5 mW that the full-load window does not show.
+     - minor
+     - A three-bit select register follows the read pointer only when the entry it moves to holds a counted beat (design specification, section 13.7).
+     - ``+test=bubble``, ``+test=stalled``, the stalled-power check of release 2.1, run r16

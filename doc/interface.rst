@@ -397,3 +397,31 @@ The scan protocol and the strobe table of section 9 hold unchanged.
 ``scan_en`` is not registered in the block, so a shift edge is still a
 rising edge of ``clk`` at which ``scan_en`` is 1, and ``scan_out`` is still
 0 whenever ``scan_en`` is 0.
+
+12. Release 2.1
+===============
+
+Release 2.1 is the 1,250 MHz grade with fewer registers in its pipeline
+(design specification, section 13). It keeps release 2.0's clock, ports,
+formats, function, buffers, configuration timing, reset with its minimum of
+three cycles, and scan protocol. The pipeline behind the activation read is
+one cycle shorter, while the weight beat still leaves the skid buffer four
+cycles after its read address. The differences at the ports are given in
+the following table. Each stays within AXI4-Stream.
+
+=================================== ============================ ============================
+Item                                Release 2.0                  Release 2.1
+=================================== ============================ ============================
+Row sums of a row block after its   as in section 11             one cycle earlier
+last weight beat
+Workload run, first weight beat     2,065 cycles                 2,064 cycles
+to last result beat
+Weight beats accepted while         31 with K = 128              30 with K = 128
+``res_tready`` holds a full drain
+and the weights stream freely
+=================================== ============================ ============================
+
+The count under back-pressure is one fewer because the row block that waits
+for a drain entry holds one item fewer behind it in the shorter pipeline.
+The drain still holds two row blocks and one beat, and ``res_tvalid`` still
+does not drop when the stall is released.

@@ -844,3 +844,221 @@ Throughput                           63.47 nonzeros a cycle
 Both slacks are thin. The lanes' edges 7 and 8 and ``scan_en`` to the
 copied clock gates' test enables lie within 3 to 8 ps of the period. The
 static drop rests on the SRAM's typical view and is an estimate.
+
+13. Power recovery of the 1,250 MHz grade (release 2.1)
+========================================================
+
+13.1 Release
+------------
+
+Release 2.1 is release 2.0 with less standard-cell power. At 32 copies on
+the chip, each milliwatt of the block is 32 mW of the chip's budget. The
+clock, the function, the footprint and every bar of section 12.2 stay as
+they are, and the testbench and the reference model judge the release
+unchanged. The level is ``maunder_gemv_1250-2.1``. What the ports show
+differently is given in the interface specification, section 12.
+
+13.2 Targets
+------------
+
+The targets of release 2.1 are given in the following table. Every other
+target is that of release 2.0 (section 12.2).
+
+=================================== ========================================== ======================
+Target                              Bar                                        Release 2.0
+=================================== ========================================== ======================
+Standard-cell power at full load    at most 28.8 mW, 5% below release 2.0      30.34 mW
+Cell area                           at most 5,350 um2                          5,350 um2
+Registers that load a constant      none                                       184
+Stalled standard-cell power         at most 18% of the new full-load figure    9.9%
+Footprint                           release 1.1's final layout, frozen         the same
+=================================== ========================================== ======================
+
+Standard-cell power is the sign-off's power of the full-load window of the
+workload run at TT, less the macros' share.
+
+13.3 Where the power goes
+-------------------------
+
+Release 2.0's sign-off gives 30.34 mW of standard-cell power on the
+full-load window (run r15). It splits by cell class and by unit as given in
+the following tables, from the sign-off's power of each instance
+(``make power-split``). Registers, clock gates and spares belong to the unit
+that their names give. Logic and repair buffers have flat names, and each is
+given to the unit of the first register behind it.
+
+=============================== ====== ========== ==========
+Class                           Cells  Area (um2) Power (mW)
+=============================== ====== ========== ==========
+flip-flops                      7,579  2,768      14.94
+combinational logic             13,254 1,712      6.34
+clock buffers and inverters     414    88         4.85
+other buffers and inverters     11,403 703        3.63
+clock gates                     298    79         0.58
+standard cells                  32,948 5,350      30.34
+=============================== ====== ========== ==========
+
+=============================== ====== ========== ==========
+Unit                            Cells  Area (um2) Power (mW)
+=============================== ====== ========== ==========
+lanes                           21,238 3,171      17.51
+clock tree                      414    88         4.85
+weight unpacker                 4,665  910        4.10
+broadcast                       1,664  348        2.58
+activation buffer               1,961  379        1.08
+sequencer and reset             317    50         0.14
+result drain                    1,358  285        0.04
+other                           1,091  92         0.04
+spare cells                     240    27         0.00
+=============================== ====== ========== ==========
+
+Half of the power is in the flip-flops, and most of a flip-flop's power at
+full load is its clock pin, which toggles at every edge whether or not the
+data changes. A register bit that loads a constant takes 1.57 uW, one that
+toggles about 2.0 to 2.7 uW, and each clocked register adds about 0.64 uW
+of clock tree. Removing registers is therefore the strongest lever.
+
+13.4 Levers
+-----------
+
+The levers of the plan are given in the following table, each with the
+power that its cells take in release 2.0 (run r15).
+
+============================================== ========= ================= ===============
+Lever                                          Registers Power in 2.0 (mW) Taken
+============================================== ========= ================= ===============
+constant bits of the lanes' pairs              184       0.29 + 0.12 tree  yes
+clock gate copies merged where ``scan_en``     none      0, no gate        no
+has room                                                 qualifies
+power recovery after routing                   none      not measured      no
+broadcast level 2 (four 128-bit copies)        512       1.41 + 0.33 tree  yes
+weight distribution register                   448       1.26 + 0.29 tree  yes
+============================================== ========= ================= ===============
+
+The 220 gate copies take 0.41 mW in release 2.0, but a gate's copies may be
+merged only where every copy's routed test-enable slack exceeds 35 ps
+(design review, PR2), and no gate of release 2.0 qualifies. Only 13 of its
+298 gates and copies have that much, and no gate has it on every copy. The
+constant bits alone reach about 0.4 mW, short of the 1.54 mW that the target
+needs. The broadcast's second
+level and the weight distribution register are therefore taken as one change
+of the pipeline (section 13.5), and with the constant bits they remove 1,144
+register bits, about 3.7 mW by the figures above. Release 2.1 measured
+26.58 mW, 3.76 mW below release 2.0 (run r16). The power recovery was not
+needed and was not run, because it trades the grade's thin slacks for an
+estimated 0.3 to 0.8 mW. A recovery would stop at +3 ps of setup, repair hold before its last
+pass, and leave the ``scan_en`` tree, the enable and test-enable nets and
+the ``scan_out`` gates alone.
+
+13.5 Pipeline
+-------------
+
+The pipeline of release 2.1 is one edge shorter behind the read-data
+register. The stages are given in the following table.
+
+===== ============================================= =============================================
+Edge  Activation path                               Weight path
+===== ============================================= =============================================
+0     read address register (``sequencer``)
+1     SRAM registered read
+2     read-data register, bank and half select
+3     broadcast, one copy for each side of the band
+4     lane activation operand register              skid buffer head into the lane segment register
+5     select
+6     segment sum as a carry-save pair (29 bits)
+7     scaled sum as a carry-save pair (42 bits), first-slice flag
+8     accumulator, and row-sum register at a row's end
+===== ============================================= =============================================
+
+An item whose address is registered at edge 0 reaches every lane's operand
+registers at edge 4, one cycle inside the five-cycle limit. The weight beat
+still leaves the skid buffer at edge 4, so the read path still runs four
+cycles ahead of it. The start rule of section 4.3, the four-cycle fill, the
+pop of the skid buffer and the weight term of the stall prediction are those
+of release 2.0. The south copy of the broadcast feeds lanes 0 to 3 and the
+north copy lanes 4 to 7, each bit four operand registers. Segment ``s`` of
+the head goes to lane ``s`` alone.
+
+The sequencer's taps of release 2.1 are given in the following table. Only
+the lane side moves.
+
+================================ ========================================= =========================================
+Tap                              Release 2.0                               Release 2.1
+================================ ========================================= =========================================
+stage loads                      ``stage_load[9:1]``                       ``stage_load[8:1]``
+shift registers                  ``valid_q``, ``last_q``, ``end_q[8:0]``,  ``valid_q``, ``last_q``, ``end_q[7:0]``,
+                                 ``first_q[7:0]``                          ``first_q[6:0]``
+first-slice flag                 ``first_q[7]``                            ``first_q[6]``
+row-end load                     ``stage_load[9] & last_q[8]``             ``stage_load[8] & last_q[7]``
+end of a GEMV                    ``end_q[8]``                              ``end_q[7]``
+row-end term of the stall        ``valid_q`` and ``last_q`` of stage 8     stages 7 (stalled) and 6
+                                 (stalled) and 7
+weight pop                       ``stage_load[4]``                         unchanged
+start, ``front_empty``           no item in stages 0 to 3                  unchanged
+beat term of the stall           ``valid_q`` of stage 3 (stalled) and 2    unchanged
+``load_ready``                   ``valid_q[1]``                            unchanged
+================================ ========================================= =========================================
+
+13.6 Constant bits of the lanes' pairs
+--------------------------------------
+
+Two register pairs of a lane hold bits that are the same for every input.
+Bit 0 of the segment sum's carry word (edge 6) is 0, because the carry is
+shifted left by one. The scale tree adds the constant ``0xFFC0_4000`` that
+corrects its inverted sign bits, and with it 22 bits of the scaled pair
+(edge 7) are fixed: bits 31 to 23 of the sum word (``scaled_high_q``) at 1,
+and bits 31 to 24, 22 and 3 to 0 of the carry word (``scaled_low_q``) at 0.
+Release 2.0 registers all 23 and loads them from tie cells.
+
+Release 2.1 registers only the other bits: bits 14 to 1 of the carry word at
+edge 6, and bits 22 to 0 of the sum word and bits 23 and 21 to 4 of the carry
+word at edge 7. The constants enter the 15-bit adder and the accumulator's
+existing row of 3:2 compressors at edge 8 as they are. No operand is added
+to the accumulator, and nothing depends on K. The constant bits were found
+by evaluating the scale tree as written for all 2^23 pairs of segment sum
+and scale, which also showed that the pair adds up to the scaled sum modulo
+2^32 in every case. Bit 4 of the carry word is not constant: a segment sum
+of -1 at a scale of 9 sets it.
+
+13.7 Head select
+----------------
+
+The lanes' segment registers load straight from the skid buffer's head. A
+select register of three bits drives the head's data multiplexer. It
+follows the read pointer only when the entry that the pointer moves to holds
+a counted beat, and holds its value otherwise, so it equals the read pointer
+whenever the head is valid. When a pop leaves the buffer empty, the 448 long
+nets to the lanes therefore keep the beat that was taken, and switch once at
+the next beat, as the distribution register of release 2.0 did.
+
+13.8 Flow
+---------
+
+Release 2.1 is built from a copy of the grade's sources with its RTL patch,
+by the grade's flow in release 1.1's core and pins, from synthesis on. The
+flow itself is release 2.0's. The clock gates are copied to at most 32
+registers as in release 2.0 (section 12.9). Their copies, and a power
+recovery after routing, were left out (section 13.4).
+
+13.9 Status
+-----------
+
+Release 2.1 was signed off on its development build (run r16). Its main
+figures are given in the following table beside release 2.0's.
+
+==================================== ========================== ==========================
+Figure                               Release 2.0 (run r14)      Release 2.1 (run r16)
+==================================== ========================== ==========================
+Standard-cell power, full load       30.34 mW                   26.58 mW
+Cell area                            5,350 um2                  4,785 um2
+Setup slack, func at SS              +3.0 ps                    +2.3 ps
+Hold slack, func at FF               +3.9 ps                    +7.6 ps
+Synthesized, final cells             25,759 and 32,948          22,840 and 30,010
+SLVT share                           8.4%                       8.9%
+Stalled and bubble power             9.9% and 9.9%              12.3% and 12.3%
+Throughput                           63.47 nonzeros a cycle     63.50 nonzeros a cycle
+==================================== ========================== ==========================
+
+The stalled share rises for two reasons. The full-load figure falls, and
+the stalled power itself rises from 2.62 to 2.84 mW in the project's own
+check, with 536 clock buffers in the tree against 414 in release 2.0.
