@@ -59,3 +59,24 @@ maunder_gemv_1250,setup_slack_ns,0.002986
 maunder_gemv_1250,synth_cells,25759
 maunder_gemv_1250,timed_endpoints,39657
 maunder_gemv_1250,wire_length_um,221461
+maunder_gemv_1250-2.1,bench_bubble_end_ns,1279.6
+maunder_gemv_1250-2.1,bench_bubble_start_ns,359.6
+maunder_gemv_1250-2.1,bench_cycles,2385
+maunder_gemv_1250-2.1,bench_full_end_ns,1866
+maunder_gemv_1250-2.1,bench_full_start_ns,250.8
+maunder_gemv_1250-2.1,bench_nonzeros_per_cycle,63.5
+maunder_gemv_1250-2.1,bench_stall_end_ns,1450.8
+maunder_gemv_1250-2.1,bench_stall_start_ns,570.8
+maunder_gemv_1250-2.1,cell_area_um2,4785.24
+maunder_gemv_1250-2.1,core_area_um2,17852.4
+maunder_gemv_1250-2.1,die_area_um2,19035.4
+maunder_gemv_1250-2.1,excepted_endpoints,8
+maunder_gemv_1250-2.1,exceptions,2
+maunder_gemv_1250-2.1,hold_slack_ns,0.007629
+maunder_gemv_1250-2.1,period_ns,0.8
+maunder_gemv_1250-2.1,power_mw,81.6935
+maunder_gemv_1250-2.1,setup_slack_ns,0.0023
+maunder_gemv_1250-2.1,stdcell_power_mw,26.5782
+maunder_gemv_1250-2.1,synth_cells,22840
+maunder_gemv_1250-2.1,timed_endpoints,34180
+maunder_gemv_1250-2.1,wire_length_um,208771
