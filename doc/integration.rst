@@ -487,3 +487,32 @@ only as the interface specification, section 11, gives: a GEMV's first
 weight pop comes one cycle later, a configuration with nothing ahead of it
 is accepted exactly two cycles after its transfer, the input buffers hold
 three beats, and a full result drain releases a stall one cycle later.
+
+10. Release 2.1
+===============
+
+Release 2.1 replaces release 2.0 in the same chip with about 3.8 mW less
+standard-cell power a copy. Its abstract ``views/maunder_gemv_1250_2_1.lef``
+is byte-equal to release 1.1's, and the sign-off's frozen check holds its
+ports, pins, pin order, outline and M8, V8 and M9 layers to release 1.1's
+final layout, as for release 2.0. The views are built by ``make
+release-2.1-views`` into ``build/release_2_1/maunder_gemv/views/``, and
+those kept under version control are given in the following table.
+
+=================================== ==========================================================
+Kept view                           Contents
+=================================== ==========================================================
+``maunder_gemv_1250_2_1.lef``       abstract, equal to release 1.1's
+``maunder_gemv_1250_2_1_SS.lib``    timing model at SS 0.63 V 100 C, 800 ps
+``maunder_gemv_1250_2_1_FF.lib``    timing model at FF 0.77 V 0 C
+``maunder_gemv_1250_2_1_func.sdc``  functional constraints, 800 ps
+``maunder_gemv_1250_2_1_shift.sdc`` scan shift constraints, 10 ns
+=================================== ==========================================================
+
+The models are written as release 2.0's, with the same margins and
+``max_capacitance`` rule. The chip changes its timing models and nothing
+else. At the ports release 2.1 differs from release 2.0 only as the
+interface specification, section 12, gives: row sums come one cycle earlier,
+and under a held result port one weight beat fewer is taken before
+``wgt_tready`` falls. A vector unit or fabric model that counts on release
+2.0's cycle timing must allow for both.

@@ -316,14 +316,107 @@ carry a margin for interpolation between their points, and each output's
   3 to 8 ps of the period.
 * 184 register bits of the lanes' edge-8 carry-save pairs load a constant
   from a tie cell. They serve no function and are kept because registers are
-  kept as written for the equivalence checks.
-* One mutant survives the testbench (a propagate bit of edge 8's adder in
-  lane 4), because the locked testbench's extremes run gives that lane a
-  scale of 0 on the patterns that would show it.
+  kept as written for the equivalence checks. The flow checks now fail on
+  them, and release 2.0's layout is the checks' bad input in CI. Release 2.1
+  removes them.
+* One mutant survives the locked testbench (a propagate bit of edge 8's
+  adder in lane 4), because its extremes run gives that lane a scale of 0 on
+  the patterns that would show it. The project's extra bench catches it
+  (run r15), but a release run counts the design's own bench alone, where
+  the figure stays 29 of 30.
 * The SRAM has a typical timing view only, so SRAM paths, the SRAMs' power
   and the static drop are estimates, and DRC and LVS take the macro as a
-  black box. DRC covers 42 of the die's 208 windows in each run, and no
-  further draws were run on the grade.
-* The path from ``scan_en`` to ``scan_out`` in scan shift has no check of
-  the project's own for the grade, as release 1.1's ``make scan-enable`` is.
+  black box. DRC covers 42 of the die's 208 windows in each run. The
+  further draws of run r16 reached the windows that it lists, and not all of
+  them.
+* The path from ``scan_en`` to ``scan_out`` in scan shift is timed by
+  ``make grade-scan-enable`` since run r15 (+3,672 ps setup at SS, +113.7 ps
+  hold at FF).
+* The chip's integration owner has not accepted the views.
+
+9. Release 2.1
+==============
+
+9.1 Release
+-----------
+
+Release 2.1 is the 1,250 MHz grade with 3.76 mW less standard-cell power,
+the level ``maunder_gemv_1250-2.1``. It replaces release 2.0 in the chip
+without a change there: its ports, pins and their order, outline and M8, V8
+and M9 layers are held to release 1.1's final layout by the sign-off's
+frozen check, and its abstract is byte-equal to release 1.1's. Its function
+is release 2.0's, judged by the same testbench and reference model, and its
+port behaviour differs only as the interface specification, section 12,
+gives. The design is given in the design specification, section 13. Its
+sources are the grade's copy with ``release_2_1/rtl.patch`` applied, built by
+``make release-2.1``. ``make release-2.1-checksums`` holds a rebuild to the
+checksums of section 9.3, and ``make signoff`` builds and signs off releases
+1.0, 1.1, 2.0 and 2.1 from a clean checkout (run r17).
+
+9.2 Figures
+-----------
+
+The main figures of release 2.1 are given in the following table beside
+those of release 2.0.
+
+==================================== ========================= =========================
+Figure                               Release 2.0 (r13, r14)    Release 2.1 (r16, r17)
+==================================== ========================= =========================
+Standard-cell power, full load       30.34 mW                  26.58 mW (goal 28.8 mW)
+Cell area                            5,350 um2                 4,785 um2 (goal 5,350 um2)
+Setup slack, func at SS              +3.0 ps                   +2.3 ps
+Hold slack, func at FF               +3.9 ps                   +7.6 ps
+Setup slack, shift at SS             +6,652 ps                 +6,645 ps
+Port skew at SS                      11.9 ps                   10.3 ps
+Synthesized cells                    25,759                    22,840
+Cells in the final layout            32,948                    30,010
+Starting utilization                 58.24%                    55.21%
+SLVT share                           8.4%                      8.9%
+Static IR drop                       1.63% (11.4 mV), estimate 1.73% (12.1 mV), estimate
+Stalled and bubble power             9.9% and 9.9%             12.3% and 12.3%
+Throughput (nonzeros a cycle)        63.47                     63.50
+Coverage, mutants                    100%; 29/30, 20/20        100%; 28/30, 20/20
+Registers that load a constant       184                       0
+==================================== ========================= =========================
+
+The mutant figures are those of the design's own bench, which a release run
+counts. With the project's extra bench every drawn mutant of either release
+is caught or proved equivalent.
+
+9.3 Views
+---------
+
+The views of release 2.1 and their SHA-256 are given in the following
+table. The files kept in ``views/`` under the names ``maunder_gemv_1250_2_1*``
+equal these, and release 2.1's sign-off holds them equal to a rebuild. The
+top cell of every view is ``maunder_gemv``.
+
+=================================== ================== ====================================================================
+View                                Kept               SHA-256
+=================================== ================== ====================================================================
+``maunder_gemv.gds``                build only         ``70da9354362f12bfeeef49f35c34eba72e28e283258a4c6efda84aa598f5966a``
+``maunder_gemv.lef``                as ``_1250_2_1``   ``6432bdeb5ff1ac2b9e2bf155d78b55daba4c90a422593b407cad708da05b6624``
+``maunder_gemv_SS.lib``             as ``_1250_2_1``   ``509a9f3797a2fec3cfc16551bcfd00a95b0e7d29f866d5408f60c022c639f6f4``
+``maunder_gemv_FF.lib``             as ``_1250_2_1``   ``1c4c91f54b6af23ee043162dedbb428a66f76cf9126cd231eff00f201e246735``
+``maunder_gemv.v``                  build only         ``327bff95352581948c019e1f6e5eb4ddd37982a1ddb5b86b2b6f7b9cede0d9c9``
+``maunder_gemv.spef``               build only         ``f3f6d38f2a3d48f64afa5627a31674d87675204d9927ea070058456ea20fe87e``
+``maunder_gemv_func.sdc``           as ``_1250_2_1``   ``7a16c6360fc134279f86fe29cd12781a0c8a274c20e0d84b9277290b6f0667f6``
+``maunder_gemv_shift.sdc``          as ``_1250_2_1``   ``06c8426a424cf4b898a6e801b65a79f84033c3a7b9ea1fc2ead198dcbfd1f44a``
+=================================== ================== ====================================================================
+
+The abstract has the same checksum as release 1.1's and release 2.0's.
+
+9.4 Known limitations
+---------------------
+
+* Setup slack is thin, +2.3 ps, at ``scan_en`` to a copied clock gate's
+  test enable.
+* The stalled share of the power rose to 12.3%, within the 18% bar, and the
+  stalled power itself from 2.62 to 2.84 mW with a larger clock tree (536
+  buffers against 414), whose cause was not found.
+* No clock gate copies were merged and no power recovery was run (design
+  specification, section 13.4).
+* The SRAM figures are estimates, as for release 2.0. DRC covers 42 of the
+  die's 208 windows in each run, and the further draws of run r16 reached
+  the windows that it lists, and not all of them.
 * The chip's integration owner has not accepted the views.

@@ -10,7 +10,9 @@ routing, DRC counts the markers that the sign-off judges (the rules that
 stock blocks break too aside), and area is the cell area without fill and
 taps (for r01, that of the scanned netlist). Cells are the placed cells
 without fill and taps, spares included, and the spare cells are also counted
-apart.
+apart. Runs r15 to r17 did not record the global route's overflow, and their
+detailed routing ended with no violation. Rows r16 and r17 give release
+2.1's layout, row r15 release 2.0's.
 
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========  ======  ======
 Run  Purpose                        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells   Spares
@@ -29,4 +31,7 @@ r11  release 1.1, scan_out gate     sign-off, PASS  +29.1     0         +8.5    
 r12  release 1.1, release bars      sign-off, PASS  +29.1     0         +8.5       0         0    4,273       24,138  240
 r13  1,250 MHz grade closure        sign-off, PASS  +3.0      0         +3.9       0         0    5,350       32,948  240
 r14  clean build, three levels      sign-off, PASS  +3.0      0         +3.9       0         0    5,350       32,948  240
+r15  release 2.0 hand-off checks    sign-off, PASS  +3.0      0         +3.9       n/a       0    5,350       32,948  240
+r16  release 2.1, power recovery    sign-off, PASS  +2.3      0         +7.6       n/a       0    4,785       30,010  240
+r17  clean build, four levels       see record      +2.3      0         +7.6       n/a       0    4,785       30,010  240
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========  ======  ======

@@ -6,11 +6,24 @@ accelerator. It multiplies a 2:4-sparse INT4 weight matrix, streamed in on a
 256x64 SRAMs, and returns exact INT32 row sums on a 64-bit stream. Eight row
 lanes take 64 nonzeros a cycle. The block is a flat ASAP7 hard macro,
 `maunder_gemv`, built in two grades: 941 ps (1.0625 GHz, releases 1.0 and
-1.1) and 800 ps (1.25 GHz, release 2.0), both at SS 0.63 V 100 C.
+1.1) and 800 ps (1.25 GHz, releases 2.0 and 2.1), both at SS 0.63 V 100 C.
 
-<img src="doc/layout_1250.png" alt="Routed layout of maunder_gemv, release 2.0" width="240">
+<img src="doc/layout_2_1.png" alt="Routed layout of maunder_gemv, release 2.1" width="240">
 
 ## Status
+
+Release 2.1, level `maunder_gemv_1250-2.1`, is the 1,250 MHz grade with
+3.76 mW less standard-cell power: 26.58 mW on the full-load window against
+release 2.0's 30.34 mW and the goal of 28.8 mW, in 4,785 um2 of cells. It
+drops the broadcast's second register level, the weight distribution
+register and the lanes' 184 constant register bits, so the pipeline behind
+the SRAM read is one cycle shorter (design specification, section 13). It is
+a drop-in replacement of releases 1.1 and 2.0, with an abstract byte-equal
+to theirs. Its development build gave SIGNOFF PASS (run r16), and a clean
+checkout of commit `97de335` built and signed off all four releases with
+`make signoff` (run r17). Release 2.1's sources are the grade's with the
+patch `release_2_1/rtl.patch`, so that releases 1.0, 1.1 and 2.0 still build
+with the checksums of their release notes.
 
 Release 2.0 is the 1,250 MHz grade, level `maunder_gemv_1250`. It is a
 drop-in replacement of release 1.1: the same top module, ports, outline
@@ -27,26 +40,29 @@ the checksums of their release notes. The chip's integration owner has not
 yet accepted the views of any release.
 
 The targets of the specification against the measured figures are given in
-the following table, for release 1.1 (run r12) and the grade (run r13).
+the following table, for release 1.1 (run r12), release 2.0 (run r13) and
+release 2.1 (run r16).
 
-| Target | Bar, 941 ps grade | Release 1.1 (r12) | Bar, 1,250 MHz grade | Release 2.0 (r13) | Measured by |
-|---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 941 ps | +29.1 ps (func), +6,533 ps (shift) | 800 ps | +3.0 ps (func), +6,652 ps (shift) | `signoff` slack |
-| Hold at FF | no negative slack | +8.5 ps | no negative slack | +3.9 ps | `signoff` slack |
-| Uncertainty, OCV | 28 / 8 ps, 5% | in both SDCs | 28 / 8 ps, 5% | in both SDCs | `signoff` sdc |
-| Port delays | wgt 375, act/res 470, rst_n 420 ps | met, port skew 13.1 ps | unchanged | met, port skew 11.9 ps | `signoff` sdc, slack, clocks |
-| Starting utilization | 54% | 53.96% | at most 60% in 1.1's outline | 58.24% | `make check-layout` |
-| SLVT share | at most 35% of cells | 7.1% | at most 35% | 8.4% | `make vt-share` |
-| Static IR drop | at most 3% a rail, SRAM at 5 mW | 1.42%, estimate | at most 3%, SRAM at 5.9 mW | 1.63% (11.4 mV), estimate | `signoff` ir |
-| Stalled standard-cell power | at most 18% of full load | 7.0% stalled, 7.0% bubble | at most 18% | 9.9% stalled, 9.9% bubble | `make stall-power` |
-| Throughput | at least 60 nonzeros a cycle | 63.5 | at least 60 | 63.47 | testbench `+test=workload` |
-| Keep-out | 25 x 25 um north-east | empty and blocked | unchanged | empty and blocked | `make check-layout` |
-| Routing layers | signals M1 to M7, grid to M9 | signals M2 to M7 | unchanged | signals M2 to M7 | `signoff` routing |
-| Size | at most 40,000 cells | 19,900 synthesized | at most 40,000 | 25,759 synthesized, 32,948 in the final layout with 240 spare cells | `signoff` size |
-| Outline | die at most 19,036 um2 | 19,035 um2 | 19,034 to 19,036 um2, pins as 1.1 | 19,035 um2, frozen check passed | `signoff` goals, frozen |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 30 of 30, 20 of 20 | same | 100%; 29 of 30, 20 of 20 | `signoff` coverage, mutants |
-| `scan_out` in functional mode | 0 while `scan_en` is 0 | proved equal to the RTL's 0 | same | proved equal to the RTL's 0 | `signoff` equiv, rtl |
-| Timing models | no arc shorter than the block | worst -0.03 ps at the nominal point | same, between points too | see the release notes | `make model-compare` |
+| Target | Bar, 941 ps grade | Release 1.1 (r12) | Bar, 1,250 MHz grade | Release 2.0 (r13) | Release 2.1 (r16) | Measured by |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C | 941 ps | +29.1 ps (func), +6,533 ps (shift) | 800 ps | +3.0 ps (func), +6,652 ps (shift) | +2.3 ps (func), +6,645 ps (shift) | `signoff` slack |
+| Hold at FF | no negative slack | +8.5 ps | no negative slack | +3.9 ps | +7.6 ps | `signoff` slack |
+| Uncertainty, OCV | 28 / 8 ps, 5% | in both SDCs | 28 / 8 ps, 5% | in both SDCs | in both SDCs | `signoff` sdc |
+| Port delays | wgt 375, act/res 470, rst_n 420 ps | met, port skew 13.1 ps | unchanged | met, port skew 11.9 ps | met, port skew 10.3 ps | `signoff` sdc, slack, clocks |
+| Starting utilization | 54% | 53.96% | at most 60% in 1.1's outline | 58.24% | 55.21% | `make check-layout` |
+| SLVT share | at most 35% of cells | 7.1% | at most 35% | 8.4% | 8.9% | `make vt-share` |
+| Static IR drop | at most 3% a rail, SRAM at 5 mW | 1.42%, estimate | at most 3%, SRAM at 5.9 mW | 1.63% (11.4 mV), estimate | 1.73% (12.1 mV), estimate | `signoff` ir |
+| Stalled standard-cell power | at most 18% of full load | 7.0% stalled, 7.0% bubble | at most 18% | 9.9% stalled, 9.9% bubble | 12.3% stalled, 12.3% bubble | `make stall-power` |
+| Throughput | at least 60 nonzeros a cycle | 63.5 | at least 60 | 63.47 | 63.50 | testbench `+test=workload` |
+| Keep-out | 25 x 25 um north-east | empty and blocked | unchanged | empty and blocked | empty and blocked | `make check-layout` |
+| Routing layers | signals M1 to M7, grid to M9 | signals M2 to M7 | unchanged | signals M2 to M7 | signals M2 to M7 | `signoff` routing |
+| Size | at most 40,000 cells | 19,900 synthesized | at most 40,000 | 25,759 synthesized, 32,948 in the final layout with 240 spare cells | 22,840 synthesized, 30,010 in the final layout with 240 spare cells | `signoff` size |
+| Outline | die at most 19,036 um2 | 19,035 um2 | 19,034 to 19,036 um2, pins as 1.1 | 19,035 um2, frozen check passed | 19,035 um2, frozen check passed | `signoff` goals, frozen |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 30 of 30, 20 of 20 | same | 100%; 29 of 30, 20 of 20 | 100%; 28 of 30 (30 of 30 with the extra bench), 20 of 20 | `signoff` coverage, mutants |
+| `scan_out` in functional mode | 0 while `scan_en` is 0 | proved equal to the RTL's 0 | same | proved equal to the RTL's 0 | proved equal to the RTL's 0 | `signoff` equiv, rtl |
+| Standard-cell power at full load | none | 22.79 mW (r15) | release 2.1 at most 28.8 mW | 30.34 mW | 26.58 mW | `signoff` goals |
+| Cell area | none | 4,273 um2 | release 2.1 at most 5,350 um2 | 5,350 um2 | 4,785 um2 | `signoff` goals |
+| Timing models | no arc shorter than the block | worst -0.03 ps at the nominal point | same, between points too | see the release notes | worst margin 0.00 ps, between points too | `make model-compare` |
 
 ## Build and test
 
@@ -61,14 +77,17 @@ The test command, which CI runs:
 
     make ci
 
-It runs, for the 941 ps block and again for the 1,250 MHz grade, `signoff`
-on the sources, testbench, coverage and mutants, the twelve testbench runs
+It runs, for the 941 ps block, the 1,250 MHz grade and its release 2.1,
+`signoff` on the sources, testbench, coverage and mutants, the twelve testbench runs
 in the team's simulator, the flow through global placement with its checks
 and the proof that its netlist equals the RTL, the early sign-off of the
-placed layout, the floorplan and scan check (for the grade with its pins
+placed layout, the floorplan and scan check (for the grades with their pins
 against release 1.1's abstract), and the four-state reset simulation; for
 the 941 ps block also the planted faults of the layout check and the
-failing cases of the bench and four-state runs.
+failing cases of the bench and four-state runs. On release 2.0 the flow
+checks must fail on its 184 register bits that load a tie cell, and on
+nothing else, since that layout is their bad input for that check. The run
+took about 16 minutes on a clean clone of commit `73cd701`.
 
 The other targets are listed in the following table.
 
@@ -93,7 +112,11 @@ The other targets are listed in the following table.
 | `make grade-views`, `grade-checks` | the grade's views, and the project's checks on it (scan shift, four-state, threshold share, stalled power, bench, model comparison and its bad inputs, layout check) |
 | `make grade-views-keep`, `grade-lef-compare` | the grade's views into `views/` as `maunder_gemv_1250*`, and its abstract against release 1.1's |
 | `make grade-picture` | the grade's layout picture, `doc/layout_1250.png` |
-| `make signoff` | release 1.0 from a clean checkout with its sign-off, checks, views and model comparison, then release 1.1 and the 1,250 MHz grade with the same |
+| `make grade-scan-enable` | timing of `scan_en` through the grade's `scan_out` gates in scan shift, and its failing case |
+| `make release-2.1`, `release-2.1-views`, `release-2.1-checks` | release 2.1 from a copy of the grade's sources with `release_2_1/rtl.patch`, in `build/release_2_1/`, its views, and the project's checks on it |
+| `make release-2.1-views-keep`, `release-2.1-lef-compare`, `release-2.1-picture`, `release-2.1-checksums` | its kept views, its abstract against release 1.1's, its layout picture, and a rebuild against its release notes |
+| `make power-split`, `grade-power-split`, `release-2.1-power-split` | standard-cell power of the last sign-off by cell class and by unit |
+| `make signoff` | release 1.0 from a clean checkout with its sign-off, checks, views and model comparison, then release 1.1, the 1,250 MHz grade and release 2.1 with the same |
 
 `build/` may be a link to a cache folder. Each stage reruns only when the
 content of its inputs changes.
@@ -116,7 +139,7 @@ at high effort through a hook in `tools/`.
 - [Interface specification](doc/interface.rst): ports, formats and every outcome at the ports.
 - [Integration notes](doc/integration.rst): views, pins, supply and rules for the neighbours.
 - [Design review](doc/design_review.rst): findings on the plan and what covers them.
-- [Release notes](doc/release.rst): releases 1.0, 1.1 and 2.0, their views and checksums.
+- [Release notes](doc/release.rst): releases 1.0, 1.1, 2.0 and 2.1, their views and checksums.
 - [Runs](runs/runs.rst): the table of runs and a record of each decisive one.
 
 ## Repository
@@ -133,10 +156,12 @@ The folders of the repository are listed in the following table.
 | `tools/` | tool command lines and synthesis script |
 | `scripts/` | the project's checks |
 | `signoff/` | sign-off configuration, locked limits, bump feed points |
-| `tests/cases/` | bad inputs that the project's checks must fail on |
+| `tests/` | the project's own extra bench, `lane_extremes_tb.sv` |
+| `tests/cases/` | bad inputs that the project's checks must fail on, and the bench's G1 cases |
 | `eco/` | release 1.1: change list, its query, and the patches of its flow and tests |
 | `grade_1250/` | the 1,250 MHz grade: make include and the patches of its flow, checks and model writer |
-| `views/` | abstract, timing models and constraints of release 1.1, and of the grade as `maunder_gemv_1250*`, as handed off |
+| `release_2_1/` | release 2.1: make include, the RTL patch on the grade's sources, checksums |
+| `views/` | abstract, timing models and constraints of release 1.1, of the grade as `maunder_gemv_1250*` and of release 2.1 as `maunder_gemv_1250_2_1*`, as handed off |
 | `runs/` | run table and records |
 
 ## Open items
@@ -182,26 +207,26 @@ The folders of the repository are listed in the following table.
   grade's models carry a margin for the interpolation and honest
   `max_capacitance` values. In both, the minimum period and pulse width of
   `clk`, the clock tree tables and the output transitions are not compared.
-- The grade's slacks are thin: setup +3.0 ps and hold +3.9 ps. The lanes'
-  edges 7 and 8 and `scan_en` to the copied clock gates' test enables lie
-  within 3 to 8 ps of the period.
-- One mutant of the grade survives the testbench: a propagate bit of edge
-  8's 15-bit adder in lane 4 stuck at 1. The locked testbench's extremes run
-  gives lane 4 a scale of 0 on the patterns that would show it, so no run
-  sees it. The bar (26 of 30) is met with 29 of 30; a run that rotates the
-  extreme patterns over the lanes would catch it, and the testbench is
-  locked.
-- 184 register bits of the grade's lanes, 23 in each lane's edge-8
-  carry-save pair, load a constant from a tie cell: the upper words of the
-  pair that the scale tree's bias fixes. They serve no function, cost about
-  184 flip-flops, and are kept because registers are kept as written for
-  the equivalence checks. The flow checks count and name them apart from
-  the unconstrained endpoints. Narrowing the pair and adding the bias at
-  edge 9 would remove them; that is an RTL change for a later release.
-- The grade's path from `scan_en` to `scan_out` in scan shift is not timed
-  by a check of the project's own, as release 1.1's is by `make
-  scan-enable`; the sign-off times the chain ends to `scan_out` in both
-  modes.
+- The grade's slacks are thin: setup +3.0 ps and hold +3.9 ps in release
+  2.0, and setup +2.3 ps in release 2.1. The lanes' arithmetic stages and
+  `scan_en` to the copied clock gates' test enables lie within 3 to 8 ps of
+  the period.
+- One mutant of release 2.0 (a propagate bit of edge 8's 15-bit adder in
+  lane 4 stuck at 1) and one of release 2.1 (the stall prediction's row-end
+  term stuck at 1 while the pipeline runs) survive the locked testbench. The
+  project's extra bench `tests/lane_extremes_tb.sv` catches both (runs r15
+  and r16). The sign-off counts an extra bench only outside `--release`, so
+  a release run gives 29 of 30 for release 2.0 and 28 of 30 for release 2.1,
+  against a bar of 26.
+- 184 register bits of release 2.0's lanes load a constant from a tie cell,
+  bits of the carry-save pairs that the scale tree's bias fixes and bit 0 of
+  a carry word. They serve no function. The flow checks now fail on any
+  register input that a tie cell drives, so release 2.0's layout is their
+  bad input in CI. Release 2.1 removes them.
+- Release 2.1 merged no clock gate copies and ran no power recovery after
+  routing (design specification, section 13.4). Its stalled power rose from
+  2.62 to 2.84 mW, 12.3% of full load, with 536 clock buffers against 414
+  in release 2.0; why the tree grew was not found.
 - The equivalence checks see only the functional side of the `scan_out`
   gate. Its shift side rests on the scan shift simulation, and the path
   from `scan_en` to `scan_out` on the project's own check (`make
