@@ -966,8 +966,10 @@ Edge  Activation path                               Weight path
 4     lane activation operand register              skid buffer head into the lane segment register
 5     select
 6     segment sum as a carry-save pair (29 bits)
-7     scaled sum as a carry-save pair (42 bits), first-slice flag
-8     accumulator, and row-sum register at a row's end
+7     scaled sum as a carry-save pair (42 bits),
+      first-slice flag
+8     accumulator, and row-sum register at a
+      row's end
 ===== ============================================= =============================================
 
 An item whose address is registered at edge 0 reaches every lane's operand
