@@ -8,6 +8,10 @@
 # HALO_UM of a difference is listed. A window that no difference comes near
 # holds the same shapes in both layouts, so a DRC draw of the one checks the
 # other there as well.
+#
+# With --flat, the layouts may place different cells: every shape of every
+# layer, the cells' own included, is flattened and compared, so that a window
+# is left out only where both layouts draw exactly the same shapes near it.
 
 import math
 import sys
@@ -43,13 +47,18 @@ def routing(layout, top, index):
     return db.Region(shapes)
 
 
-def main(before_path, after_path):
+def flat(layout, top, index):
+    return db.Region(top.begin_shapes_rec(index))
+
+
+def main(before_path, after_path, whole=False):
     before, before_top = top_of(before_path)
     after, after_top = top_of(after_path)
     if abs(before.dbu - after.dbu) > 1e-12:
         raise SystemExit("the layouts have different database units")
-    if instances(before_top) != instances(after_top):
-        raise SystemExit("the layouts place different cells, so the change is not metal-only")
+    if not whole and instances(before_top) != instances(after_top):
+        raise SystemExit("the layouts place different cells, so the change is not metal-only (see --flat)")
+    shapes_of = flat if whole else routing
 
     box = before_top.dbbox()
     if box != after_top.dbbox():
@@ -71,7 +80,7 @@ def main(before_path, after_path):
         regions = []
         for layout, top in ((before, before_top), (after, after_top)):
             index = layout.find_layer(layer, datatype)
-            regions.append(db.Region() if index is None else routing(layout, top, index))
+            regions.append(db.Region() if index is None else shapes_of(layout, top, index))
         difference = regions[0] ^ regions[1]
         if difference.is_empty():
             continue
@@ -93,6 +102,7 @@ def main(before_path, after_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        raise SystemExit("give the GDS before and after the change")
-    sys.exit(main(sys.argv[1], sys.argv[2]))
+    arguments = [argument for argument in sys.argv[1:] if argument != "--flat"]
+    if len(arguments) != 2:
+        raise SystemExit("give the GDS before and after the change, and --flat for layouts that place different cells")
+    sys.exit(main(arguments[0], arguments[1], "--flat" in sys.argv[1:]))
