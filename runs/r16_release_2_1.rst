@@ -122,4 +122,47 @@ where the design drops it once, for the four cycles at the start of a GEMV.
 6. DRC windows
 ==============
 
-To be completed with the draws of this run.
+Each sign-off run checks 42 of the die's 208 windows, drawn by the seed and
+favouring windows with more signal wires, so that a window over an SRAM is
+drawn by about one seed in a hundred. Seeds were therefore screened first:
+``scripts/drc_screen.sh`` starts the sign-off's DRC draw of a seed, stops it
+once its 42 window files are written and lists their windows, and
+``scripts/drc_plan.py`` chose, greedily, seeds whose draws reach the windows
+not yet reached. The chosen seeds then ran as full draws, ``signoff run
+CONFIG --only drc --seed N --out ... -j 2`` (some at ``-j 1``), on the GDS
+files of run r17's clean build, which equal those of the release notes.
+``scripts/drc_windows.py`` listed the windows of every full draw. Draws run
+on an earlier machine, before run r17, were lost with it and are not
+counted.
+
+Release 2.0 (GDS ``4b03a4f4...``): 354 seeds were screened, and 32 further
+draws ran (seeds 1001, 1002, 1011, 1015, 1017, 1019, 1021, 1039, 1040, 1046,
+1047, 1058, 1070, 1072, 1087, 1101, 1103, 1107, 1112, 1122, 1126, 1149, 1160,
+1165, 1176, 1195, 1196, 1207, 1225, 3001, 3019 and 3049). Every draw passed
+with 0 markers. With the sign-off's own draw of run r17 they reached 205 of
+the 208 windows. The other three, 11,14, 11,15 and 12,15, were compared with
+release 1.1's GDS by ``scripts/gds_changed_windows.py --flat``, which
+flattens every layer of both layouts and lists each window within 1 um of a
+difference. It left four windows equal (11,14 11,15 12,14 12,15), and
+release 1.1's draws of run r12 reached all four on its own GDS. Every window
+of release 2.0 has therefore been checked on its own shapes, 205 of them on
+its own GDS. The comparison listed the same 19 windows as the routing
+comparison for release 1.1 against 1.0, and none for a layout against
+itself.
+
+Release 2.1 (GDS ``70da9354...``): 579 seeds were screened, and 12 further
+draws ran before the time of this run was spent (seeds 5006, 5009, 5017,
+5018, 5019, 5035, 5042, 5044, 5045, 7007, 7016 and 7030). Every draw passed
+with 0 markers. With the sign-off's own draw of run r17 they reached 167 of
+the 208 windows. The flat comparison with release 2.0 leaves only two
+windows equal (11,15 12,15), both among those reached on release 1.1. The
+other 39 windows have not been checked by any draw::
+
+    10,0 11,0 2,3 5,3 7,3 10,3 2,4 5,4 7,4 8,4 2,5 5,5 7,5 10,5 2,6 5,6 7,6
+    10,6 5,8 10,8 2,9 5,9 7,9 2,10 5,10 7,10 10,10 5,11 7,11 10,11 8,13 11,13
+    7,14 8,14 11,14 12,14 7,15 8,15 9,15
+
+By the screening, 23 further draws would reach all of them (seeds 7174,
+5134, 7122, 5063, 5123, 5166, 5175, 5259, 7066, 7209, 7234, 7240, 5011,
+5043, 5053, 5064, 5072, 5073, 5078, 5085, 5198, 5212 and 7217, chosen by
+``scripts/drc_plan.py``). Release 2.1's DRC is not complete until they run.

@@ -33,5 +33,5 @@ r13  1,250 MHz grade closure        sign-off, PASS  +3.0      0         +3.9    
 r14  clean build, three levels      sign-off, PASS  +3.0      0         +3.9       0         0    5,350       32,948  240
 r15  release 2.0 hand-off checks    sign-off, PASS  +3.0      0         +3.9       n/a       0    5,350       32,948  240
 r16  release 2.1, power recovery    sign-off, PASS  +2.3      0         +7.6       n/a       0    4,785       30,010  240
-r17  clean build, four levels       see record      +2.3      0         +7.6       n/a       0    4,785       30,010  240
+r17  clean build, four levels       sign-off, PASS  +2.3      0         +7.6       n/a       0    4,785       30,010  240
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========  ======  ======

@@ -20,7 +20,7 @@ register and the lanes' 184 constant register bits, so the pipeline behind
 the SRAM read is one cycle shorter (design specification, section 13). It is
 a drop-in replacement of releases 1.1 and 2.0, with an abstract byte-equal
 to theirs. Its development build gave SIGNOFF PASS (run r16), and a clean
-checkout of commit `97de335` built and signed off all four releases with
+checkout of commit `29a163a` built and signed off all four releases with
 `make signoff` (run r17). Release 2.1's sources are the grade's with the
 patch `release_2_1/rtl.patch`, so that releases 1.0, 1.1 and 2.0 still build
 with the checksums of their release notes.
@@ -179,6 +179,16 @@ The folders of the repository are listed in the following table.
   (`scripts/gds_changed_windows.py`), and the 182 further draws of release
   1.0 reached all of them. Every window of release 1.1 has thus been
   checked on its own shapes, 202 on its own GDS (run r12).
+- Release 2.0's layout was checked by 32 further draws (run r16, section 6),
+  each passing with 0 markers. With the sign-off's own draw they reached 205
+  of the 208 windows, and the other three (11,14 11,15 12,15) hold the same
+  shapes as release 1.1's, whose draws reached them
+  (`scripts/gds_changed_windows.py --flat`). Every window of release 2.0 has
+  thus been checked on its own shapes.
+- Release 2.1's DRC is not complete: 12 further draws, each passing with 0
+  markers, reached 167 of the 208 windows, and 39 windows have not been
+  checked by any draw. Run r16, section 6, lists them and the 23 seeds whose
+  draws would reach them.
 - One mutant of the sign-off's draw with seed 5 survives the testbench
   (`drain.reserved_next` counting one full entry as none). By reasoning,
   not by proof, it cannot change the stall and so cannot be seen at the
