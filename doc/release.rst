@@ -418,7 +418,8 @@ The abstract has the same checksum as release 1.1's and release 2.0's.
 * No clock gate copies were merged and no power recovery was run (design
   specification, section 13.4).
 * The SRAM figures are estimates, as for release 2.0. DRC covers 42 of the
-  die's 208 windows in each run. The 12 further draws of run r16, each with
-  0 markers, reached 167 windows, and 39 have not been checked by any draw
-  (run r16, section 6, lists them and the seeds that would reach them).
+  die's 208 windows in each run. The 35 further draws of run r16, each with
+  0 markers, reached 206 windows, and the other two hold release 1.1's
+  shapes, which its draws reached, so every window has been checked on its
+  own shapes (run r16, section 6).
 * The chip's integration owner has not accepted the views.

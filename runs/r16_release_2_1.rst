@@ -150,19 +150,21 @@ its own GDS. The comparison listed the same 19 windows as the routing
 comparison for release 1.1 against 1.0, and none for a layout against
 itself.
 
-Release 2.1 (GDS ``70da9354...``): 579 seeds were screened, and 12 further
-draws ran before the time of this run was spent (seeds 5006, 5009, 5017,
-5018, 5019, 5035, 5042, 5044, 5045, 7007, 7016 and 7030). Every draw passed
-with 0 markers. With the sign-off's own draw of run r17 they reached 167 of
-the 208 windows. The flat comparison with release 2.0 leaves only two
-windows equal (11,15 12,15), both among those reached on release 1.1. The
-other 39 windows have not been checked by any draw::
+Release 2.1 (GDS ``70da9354...``): 579 seeds were screened, and 35 further
+draws ran. The first 12 (seeds 5006, 5009, 5017, 5018, 5019, 5035, 5042,
+5044, 5045, 7007, 7016 and 7030) reached 167 windows with the sign-off's own
+draw of run r17. The screening then chose 23 seeds to reach the other 39
+(seeds 5011, 5043, 5053, 5063, 5064, 5072, 5073, 5078, 5085, 5123, 5134,
+5166, 5175, 5198, 5212, 5259, 7066, 7122, 7174, 7209, 7217, 7234 and 7240),
+and their draws ran seven at a time at ``-j 2``, in about 22 minutes each.
+Every draw passed with 0 markers. ``scripts/drc_windows.py`` on all 36
+draws gives::
 
-    10,0 11,0 2,3 5,3 7,3 10,3 2,4 5,4 7,4 8,4 2,5 5,5 7,5 10,5 2,6 5,6 7,6
-    10,6 5,8 10,8 2,9 5,9 7,9 2,10 5,10 7,10 10,10 5,11 7,11 10,11 8,13 11,13
-    7,14 8,14 11,14 12,14 7,15 8,15 9,15
+    206 of 208 windows reached by 36 draws
+    never reached: 11,15 12,15
 
-By the screening, 23 further draws would reach all of them (seeds 7174,
-5134, 7122, 5063, 5123, 5166, 5175, 5259, 7066, 7209, 7234, 7240, 5011,
-5043, 5053, 5064, 5072, 5073, 5078, 5085, 5198, 5212 and 7217, chosen by
-``scripts/drc_plan.py``). Release 2.1's DRC is not complete until they run.
+The flat comparison with release 2.0 leaves only those two windows equal,
+and with release 1.1 they were equal for release 2.0 too, so they hold
+release 1.1's shapes, which its draws of run r12 reached. Every window of
+release 2.1 has therefore been checked on its own shapes, 206 of them on
+its own GDS.

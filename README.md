@@ -185,10 +185,11 @@ The folders of the repository are listed in the following table.
   shapes as release 1.1's, whose draws reached them
   (`scripts/gds_changed_windows.py --flat`). Every window of release 2.0 has
   thus been checked on its own shapes.
-- Release 2.1's DRC is not complete: 12 further draws, each passing with 0
-  markers, reached 167 of the 208 windows, and 39 windows have not been
-  checked by any draw. Run r16, section 6, lists them and the 23 seeds whose
-  draws would reach them.
+- Release 2.1's layout was checked by 35 further draws (run r16, section 6),
+  each passing with 0 markers. With the sign-off's own draw they reached 206
+  of the 208 windows, and the other two (11,15 12,15) hold the same shapes
+  as releases 2.0 and 1.1, whose draws reached them on release 1.1's GDS.
+  Every window of release 2.1 has thus been checked on its own shapes.
 - One mutant of the sign-off's draw with seed 5 survives the testbench
   (`drain.reserved_next` counting one full entry as none). By reasoning,
   not by proof, it cannot change the stall and so cannot be seen at the
