@@ -414,7 +414,9 @@ The abstract has the same checksum as release 1.1's and release 2.0's.
   test enable.
 * The stalled share of the power rose to 12.3%, within the 18% bar, and the
   stalled power itself from 2.62 to 2.84 mW with a larger clock tree (536
-  buffers against 414), whose cause was not found.
+  buffers against 414). The added buffers drive small leaf clusters, which
+  the tree builder chose under the 20 ps skew limit on this placement (run
+  r18).
 * No clock gate copies were merged and no power recovery was run (design
   specification, section 13.4).
 * The SRAM figures are estimates, as for release 2.0. DRC covers 42 of the

@@ -1063,4 +1063,7 @@ Throughput                           63.47 nonzeros a cycle     63.50 nonzeros a
 
 The stalled share rises for two reasons. The full-load figure falls, and
 the stalled power itself rises from 2.62 to 2.84 mW in the project's own
-check, with 536 clock buffers in the tree against 414 in release 2.0.
+check, with 536 clock buffers in the tree against 414 in release 2.0. The
+added buffers drive leaf clusters of two to four sinks, which the tree
+builder chose under the 20 ps skew limit on this placement. At 45 ps it
+builds 342 buffers (run r18, a trial whose hold and slew were not closed).

@@ -82,7 +82,9 @@ setup path is again ``scan_en`` to a copied clock gate's test enable
 
 The stalled share rose from 9.9% to 12.3%, within the 18% bar. The stalled
 power itself rose from 2.62 to 2.84 mW in the project's check, and the tree
-has 536 clock buffers against 414. Why the tree grew was not found.
+has 536 clock buffers against 414. Why the tree grew was not found in this
+run. Run r18 traced it to small leaf clusters, which the tree builder chose
+under the 20 ps skew limit on this placement.
 
 4. Checks
 =========

@@ -10,9 +10,10 @@ routing, DRC counts the markers that the sign-off judges (the rules that
 stock blocks break too aside), and area is the cell area without fill and
 taps (for r01, that of the scanned netlist). Cells are the placed cells
 without fill and taps, spares included, and the spare cells are also counted
-apart. Runs r15 to r17 did not record the global route's overflow, and their
+apart. Runs r15 to r18 did not record the global route's overflow, and their
 detailed routing ended with no violation. Rows r16 and r17 give release
-2.1's layout, row r15 release 2.0's.
+2.1's layout, row r15 release 2.0's, and row r18 a trial of release 2.1's
+clock tree that is not released (its DRC was not run).
 
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========  ======  ======
 Run  Purpose                        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells   Spares
@@ -34,4 +35,5 @@ r14  clean build, three levels      sign-off, PASS  +3.0      0         +3.9    
 r15  release 2.0 hand-off checks    sign-off, PASS  +3.0      0         +3.9       n/a       0    5,350       32,948  240
 r16  release 2.1, power recovery    sign-off, PASS  +2.3      0         +7.6       n/a       0    4,785       30,010  240
 r17  clean build, four levels       sign-off, PASS  +2.3      0         +7.6       n/a       0    4,785       30,010  240
+r18  2.1 clock tree trial, 45 ps    ECO, FAIL       +8.7      0         -0.4       n/a       n/a  4,592       27,571  240
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========  ======  ======

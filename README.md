@@ -237,7 +237,11 @@ The folders of the repository are listed in the following table.
 - Release 2.1 merged no clock gate copies and ran no power recovery after
   routing (design specification, section 13.4). Its stalled power rose from
   2.62 to 2.84 mW, 12.3% of full load, with 536 clock buffers against 414
-  in release 2.0; why the tree grew was not found.
+  in release 2.0. The added buffers drive small leaf clusters, which the
+  tree builder chose under the flow's 20 ps skew limit on that placement. A
+  trial at 45 ps (run r18) gave 342 buffers, 25.59 mW at full load and
+  2.26 mW stalled, but missed hold at FF by 0.4 ps and slew at five hold
+  buffers, so it is a lever for a later release, not part of 2.1.
 - The equivalence checks see only the functional side of the `scan_out`
   gate. Its shift side rests on the scan shift simulation, and the path
   from `scan_en` to `scan_out` on the project's own check (`make
