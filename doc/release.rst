@@ -18,6 +18,15 @@ both (run r12). The limits are those of release 1.0.
 2. Change
 =========
 
+The change was made by the ECO stage, which runs between routing and filler.
+The stage repairs the routed layout only where it breaks timing, and takes a
+list of metal-only netlist changes that use the spare cells, in the format
+that the integration notes give. The change list of release 1.1 was chosen
+by a query on release 1.0's routed layout and is kept in ``eco/``. The
+release's flow and test changes are patches in ``eco/release_1_1/``, which
+make applies to a copy of the sources, so that the sources themselves still
+build release 1.0 with the checksums of section 7.
+
 The gate of each chain is a ``NAND2x1`` of the port buffer's output and
 ``scan_en`` and an ``INVx1`` that drives the port, two chains to a cluster
 of spares (design specification, section 9.1). The change is given in the
@@ -92,10 +101,15 @@ View                        Kept         SHA-256
 * The SRAM has a typical timing view and no layout in the kit. Figures on
   SRAM paths, the SRAMs' power and the static drop are estimates, and DRC
   and LVS take the macro as a black box.
-* DRC covers 42 of the die's 208 windows in each run. 129 further draws on
-  the release 1.1 layout, each passing with 0 markers, reached 202 windows,
-  and the six others (10,3 5,5 10,5 2,11 10,12 10,15) hold the same shapes
-  as in release 1.0, whose 182 further draws reached them (run r12).
+* DRC covers 42 of the die's 208 windows in each run. The release 1.1
+  layout was checked by 129 further draws of the sign-off's DRC (seeds 101
+  to 197, 214, 227, 1069, 3001 to 3019 and 4001 to 4010), each passing with
+  0 markers, and they reached 202 windows. The six others (column,line:
+  10,3 5,5 10,5 2,11 10,12 10,15) hold the same shapes as in release 1.0,
+  since the change touches only 19 windows (``scripts/gds_changed_windows.py``),
+  and release 1.0's 182 further draws reached them. Every window of release
+  1.1 has thus been checked on its own shapes, 202 of them on its own GDS
+  (run r12).
 * The equivalence checks hold ``scan_en`` at 0 and so prove only the
   functional side of the gate. Its shift side rests on the scan shift
   simulation, and the path from ``scan_en`` to ``scan_out`` on the project's
@@ -104,18 +118,36 @@ View                        Kept         SHA-256
 * The timing models are compared with the block at the nominal point and at
   the four outer points of every table. Between index points they can be
   short of the block by up to 0.28 ps at the writer's own points and 1.02 ps
-  at SS on a grid of interval midpoints (run r13), and the minimum period,
+  at SS on a grid of interval midpoints (the late clock-to-output of
+  ``scan_out[6]`` at a clock transition of 60 ps, run r13), which the chip's
+  timing should allow for. The minimum period,
   pulse width, clock tree tables and output transitions are not compared
   (integration notes, section 2.2). ``scan_out``'s transition tables reach
-  about 600 ps at their ``max_capacitance`` of 46.08 fF, beyond the 320 ps
+  601 ps at their ``max_capacitance`` of 46.08 fF, beyond the 320 ps
   limit, so ``scan_out`` of release 1.1 should drive no more than about
   25 fF at SS, the load at which its transition reaches 320 ps (run r13).
-* One mutant of the sign-off's draw with seed 5 survives the testbench, and
-  only reasoning holds that it cannot be seen at the ports (run r12).
-* The ECO stage's repairs have run only on trials with tightened
-  constraints (run r12). Its slew and load repair left setup and hold broken
-  there, because each repair runs once, and the stage then stopped with the
-  violations listed.
+* One mutant of the sign-off's draw with seed 5 survives the testbench. It
+  makes ``drain.reserved_next`` count one full drain entry as none. Only
+  reasoning holds that it cannot change the stall and so cannot be seen at
+  the ports, because two row blocks never finish within two edges of each
+  other (run r12). Its proof from reset ended undecided (run r08), so
+  ``make survivors`` exits 1.
+* Releases 1.0 and 1.1 keep their ECO stage, which runs each repair once.
+  Its repairs have run only on trials with tightened constraints (run r12),
+  where its slew and load repair left setup and hold broken and the stage
+  stopped with the violations listed.
+* The SRAM access rule of the design specification, section 6, states what
+  the frozen RTL does around a reset. Reads of a configured GEMV go on up to
+  the third edge of a reset, and a beat already in the write register is
+  written at its first edge. The plan asked for nothing to be written or
+  read in reset. No stored word that a later GEMV reads is changed by these
+  accesses.
+* The reference model and the testbench were written from the
+  specification at the same time as the RTL, without reference to it, and
+  were committed after it.
+* The resets are tested from a random start state only by the sign-off's
+  gate-level runs, which start every run of the testbench from three random
+  states and from all ones.
 
 6. Open items
 =============
@@ -133,7 +165,10 @@ parasitics and five kept views equal to the checksums below. Its notes
 follow as released, but for one change of fact: ``views/`` now holds the
 views of release 1.1, so release 1.0's views are kept only in a build.
 The windows of all 182 further DRC draws of release 1.0 were listed since,
-and they reached 207 of its 208 windows, all but 8,14 (run r12).
+and they reached 207 of its 208 windows, all but 8,14 (run r12). Three of
+the four surviving mutants of section 7.4 are now caught by the testbench's
+check of every SRAM access, and the fourth is the one of section 5 (run
+r12).
 
 7.1 Release
 -----------
@@ -249,14 +284,28 @@ and their order, outline and M8, V8 and M9 layers are held to release 1.1's
 final layout by the sign-off's frozen check, and its abstract is byte-equal
 to release 1.1's. Its function is release 1.1's, judged by the same
 testbench and reference model, and its port behaviour differs only as the
-interface specification, section 11, gives. The design is given in the
-design specification, section 12. A clean checkout of commit ``fe093d4``
-built with ``make signoff`` rebuilt release 1.0 with the checksums of
-section 7 and release 1.1 with those of section 4, each with SIGNOFF PASS,
-then built the grade and gave SIGNOFF PASS on it, with every check of the
-project passing (run r14). The grade's figures and views are those of the
-development build of run r13, byte for byte. ``make grade-checksums`` holds
-a rebuild of the grade to the checksums of section 8.3.
+interface specification, section 11, gives. It also keeps release 1.1's
+top module, the outline of 121.554 by 156.600 um, the keep-out and the
+routing layers.
+
+The design is given in the design specification, section 12. Its lanes hold
+carry-save pairs between stages, ``wgt_tvalid`` and ``act_tvalid`` are
+registered at their pins with three-entry input buffers, its clock gates are
+copied until each clocks at most 32 registers, and the SRAMs' clock gates
+hang on the leaf tree. The grade's RTL stands in ``rtl/grade_1250/``, its
+design file in ``design_1250.json`` and its functional constraints in
+``constraints/func_1250.sdc``. Its flow, check and model-writer changes are
+patches in ``grade_1250/``, which make applies to a copy of the sources
+after release 1.1's, and its repairs run at high effort through a hook in
+``tools/``. Releases 1.0 and 1.1 are unchanged.
+
+A clean checkout of commit ``fe093d4`` built with ``make signoff`` rebuilt
+release 1.0 with the checksums of section 7 and release 1.1 with those of
+section 4, each with SIGNOFF PASS, then built the grade and gave SIGNOFF
+PASS on it, with every check of the project passing (run r14). The grade's
+figures and views are those of the development build of run r13, byte for
+byte. ``make grade-checksums`` holds a rebuild of the grade to the
+checksums of section 8.3.
 
 8.2 Figures
 -----------
@@ -314,22 +363,33 @@ carry a margin for interpolation between their points, and each output's
 * Both slacks are thin, +3.0 ps setup and +3.9 ps hold. The lanes' edges 7
   and 8 and ``scan_en`` to the copied clock gates' test enables lie within
   3 to 8 ps of the period.
-* 184 register bits of the lanes' edge-8 carry-save pairs load a constant
-  from a tie cell. They serve no function and are kept because registers are
-  kept as written for the equivalence checks. The flow checks now fail on
-  them, and release 2.0's layout is the checks' bad input in CI. Release 2.1
+* 184 register bits of the lanes' carry-save pairs load a constant from a
+  tie cell. They are the bits that the scale tree's bias fixes and bit 0 of
+  a carry word (design specification, section 13.6). They serve no function
+  and are kept because registers are kept as written for the equivalence
+  checks. The flow checks now fail on any register input that a tie cell
+  drives, and release 2.0's layout is their bad input in CI. Release 2.1
   removes them.
-* One mutant survives the locked testbench (a propagate bit of edge 8's
-  adder in lane 4), because its extremes run gives that lane a scale of 0 on
-  the patterns that would show it. The project's extra bench catches it
-  (run r15), but a release run counts the design's own bench alone, where
-  the figure stays 29 of 30.
+* One mutant survives the locked testbench, a propagate bit of edge 8's
+  15-bit adder in lane 4 stuck at 1, because its extremes run gives that
+  lane a scale of 0 on the patterns that would show it. The project's extra
+  bench, ``tests/lane_extremes_tb.sv``, catches it (run r15). The sign-off
+  counts an extra bench only outside ``--release``, so a release run gives
+  29 of 30 against a bar of 26.
 * The SRAM has a typical timing view only, so SRAM paths, the SRAMs' power
   and the static drop are estimates, and DRC and LVS take the macro as a
   black box. DRC covers 42 of the die's 208 windows in each run. The 32
-  further draws of run r16, each with 0 markers, reached 205 windows, and
-  the other three hold the same shapes as release 1.1's, whose draws reached
-  them, so every window has been checked on its own shapes.
+  further draws of run r16, each with 0 markers, reached 205 windows with
+  the sign-off's own draw. The other three (11,14 11,15 12,15) hold the same
+  shapes as release 1.1's (``scripts/gds_changed_windows.py --flat``), whose
+  draws reached them, so every window has been checked on its own shapes.
+* The grade's ECO stage repeats its repairs until nothing is violated or a
+  pass gains nothing. It has run only on trials (run r13), since the grade's
+  routed layout needed no repair, and its passes can still trade setup
+  against hold and stop with both short.
+* The comparison of the timing models leaves out, as in release 1.1, the
+  minimum period and pulse width of ``clk``, the clock tree tables and the
+  output transitions. Their margins are given in section 8.3.
 * The path from ``scan_en`` to ``scan_out`` in scan shift is timed by
   ``make grade-scan-enable`` since run r15 (+3,672 ps setup at SS, +113.7 ps
   hold at FF).
@@ -348,11 +408,18 @@ and M9 layers are held to release 1.1's final layout by the sign-off's
 frozen check, and its abstract is byte-equal to release 1.1's. Its function
 is release 2.0's, judged by the same testbench and reference model, and its
 port behaviour differs only as the interface specification, section 12,
-gives. The design is given in the design specification, section 13. Its
-sources are the grade's copy with ``release_2_1/rtl.patch`` applied, built by
-``make release-2.1``. ``make release-2.1-checksums`` holds a rebuild to the
-checksums of section 9.3, and ``make signoff`` builds and signs off releases
-1.0, 1.1, 2.0 and 2.1 from a clean checkout (run r17).
+gives. It can therefore replace release 1.1 or release 2.0 in the chip.
+
+The design is given in the design specification, section 13. It drops the
+broadcast's second register level, the weight distribution register and the
+lanes' 184 constant register bits, so the pipeline behind the SRAM read is
+one cycle shorter. Its sources are a copy of the grade's with
+``release_2_1/rtl.patch`` applied, built by ``make release-2.1``, so that
+the sources themselves still build releases 1.0, 1.1 and 2.0 with the
+checksums of sections 7, 4 and 8.3. Its development build gave SIGNOFF PASS
+(run r16). ``make release-2.1-checksums`` holds a rebuild to the checksums
+of section 9.3, and ``make signoff`` on a clean checkout of commit
+``29a163a`` built and signed off releases 1.0, 1.1, 2.0 and 2.1 (run r17).
 
 9.2 Figures
 -----------
@@ -416,12 +483,38 @@ The abstract has the same checksum as release 1.1's and release 2.0's.
   stalled power itself from 2.62 to 2.84 mW with a larger clock tree (536
   buffers against 414). The added buffers drive small leaf clusters, which
   the tree builder chose under the 20 ps skew limit on this placement (run
-  r18).
-* No clock gate copies were merged and no power recovery was run (design
-  specification, section 13.4).
+  r18). Section 9.5 gives a trial at a wider limit.
+* No clock gate copies were merged and no power recovery was run after
+  routing (design specification, section 13.4).
+* One mutant survives the locked testbench, the stall prediction's row-end
+  term stuck at 1 while the pipeline runs. The project's extra bench,
+  ``tests/lane_extremes_tb.sv``, catches it (run r16). A release run counts
+  the design's own bench alone and gives 28 of 30 against a bar of 26.
 * The SRAM figures are estimates, as for release 2.0. DRC covers 42 of the
   die's 208 windows in each run. The 35 further draws of run r16, each with
-  0 markers, reached 206 windows, and the other two hold release 1.1's
-  shapes, which its draws reached, so every window has been checked on its
-  own shapes (run r16, section 6).
+  0 markers, reached 206 windows with the sign-off's own draw. The other two
+  (11,15 12,15) hold the same shapes as releases 2.0 and 1.1, which the
+  draws of release 1.1 reached on its own GDS, so every window has been
+  checked on its own shapes (run r16, section 6).
 * The chip's integration owner has not accepted the views.
+
+9.5 Clock tree trial
+--------------------
+
+The clock tree stage was run again on release 2.1's placement with the tree
+builder's skew limit at 45 ps instead of the flow's 20 ps, and the copy was
+taken through routing (run r18). Its figures are given in the following
+table beside those of the release.
+
+==================================== ================== ==================
+Figure                               Release 2.1 (r17)  Trial, 45 ps (r18)
+==================================== ================== ==================
+Clock buffers                        536                342
+Standard-cell power, full load       26.58 mW           25.59 mW
+Stalled power                        2.84 mW            2.26 mW
+Hold slack, func at FF               +7.6 ps            -0.4 ps
+Slew violations at SS                0                  5
+==================================== ================== ==================
+
+The trial missed hold at FF by 0.4 ps and slew at five hold buffers, so the
+wider limit is a lever for a later release and is not part of release 2.1.
