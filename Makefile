@@ -163,8 +163,9 @@ signoff/bumps.toml: $(RESULTS_DIR)/2_5_pdn.def scripts/bump_sources.py
 # Release 1.0 from a clean build folder, with the whole sign-off of that
 # folder, the project's own checks, the hand-off views and the comparison of
 # their timing models with the block; then release 1.1, the ECO on that
-# layout, the 1,250 MHz grade and its release 2.1, each with the same. All
-# run even if one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# layout, release 1.2, the 1,250 MHz grade and its release 2.1, each with the
+# same, and the global route overflow of each layout that was placed anew.
+# All run even if one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff:
 	$(MAKE) clean
 	$(MAKE) final signoff/bumps.toml
@@ -173,17 +174,22 @@ signoff:
 	$(MAKE) -k checks check-layout views model-compare || status=1; \
 	$(MAKE) check-layout LAYOUT_CHECK_DEF=$(RESULTS_DIR)/6_final.def || status=1; \
 	$(MAKE) release-1.0-checksums || status=1; \
+	$(MAKE) overflow || status=1; \
 	$(MAKE) release-1.1-views || status=1; \
 	signoff run $(ECO_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) release-1.1-checks || status=1; \
+	$(MAKE) release-1.2-views || status=1; \
+	signoff run $(R12_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) release-1.2-checks || status=1; \
+	$(MAKE) release-1.2-checksums release-1.2-overflow || status=1; \
 	$(MAKE) grade-views || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) grade-checks || status=1; \
-	$(MAKE) grade-checksums || status=1; \
+	$(MAKE) grade-checksums grade-overflow || status=1; \
 	$(MAKE) release-2.1-views || status=1; \
 	signoff run $(R21_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) release-2.1-checks || status=1; \
-	$(MAKE) release-2.1-checksums || status=1; \
+	$(MAKE) release-2.1-checksums release-2.1-overflow || status=1; \
 	exit $$status
 
 .PHONY: signoff
@@ -295,7 +301,7 @@ eco-case: $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def
 .PHONY: eco-case
 
 clean:
-	rm -rf $(RESULTS_DIR) $(ECO_BUILD) $(GRADE_BUILD) $(R21_BUILD)
+	rm -rf $(RESULTS_DIR) $(ECO_BUILD) $(GRADE_BUILD) $(R21_BUILD) $(R12_BUILD)
 
 .PHONY: clean
 
@@ -370,3 +376,5 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_INPUTS)
 include eco/eco.mk
 include grade_1250/grade.mk
 include release_2_1/release.mk
+include release_1_2/release.mk
+include tools/overflow.mk

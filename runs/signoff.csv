@@ -39,6 +39,27 @@ maunder_gemv-1.1,setup_slack_ns,0.029103
 maunder_gemv-1.1,synth_cells,19900
 maunder_gemv-1.1,timed_endpoints,34126
 maunder_gemv-1.1,wire_length_um,202768
+maunder_gemv-1.2,bench_bubble_end_ns,1504.19
+maunder_gemv-1.2,bench_bubble_start_ns,422.038
+maunder_gemv-1.2,bench_cycles,2384
+maunder_gemv-1.2,bench_full_end_ns,2194.88
+maunder_gemv-1.2,bench_full_start_ns,295.003
+maunder_gemv-1.2,bench_nonzeros_per_cycle,63.53
+maunder_gemv-1.2,bench_stall_end_ns,1706.5
+maunder_gemv-1.2,bench_stall_start_ns,671.403
+maunder_gemv-1.2,cell_area_um2,3861.21
+maunder_gemv-1.2,core_area_um2,17852.4
+maunder_gemv-1.2,die_area_um2,19035.4
+maunder_gemv-1.2,excepted_endpoints,8
+maunder_gemv-1.2,exceptions,2
+maunder_gemv-1.2,hold_slack_ns,0.007016
+maunder_gemv-1.2,period_ns,0.941
+maunder_gemv-1.2,power_mw,66.621
+maunder_gemv-1.2,setup_slack_ns,0.032833
+maunder_gemv-1.2,stdcell_power_mw,19.7411
+maunder_gemv-1.2,synth_cells,18081
+maunder_gemv-1.2,timed_endpoints,29299
+maunder_gemv-1.2,wire_length_um,181406
 maunder_gemv_1250,bench_bubble_end_ns,1280.4
 maunder_gemv_1250,bench_bubble_start_ns,360.4
 maunder_gemv_1250,bench_cycles,2386
