@@ -10,10 +10,30 @@ routing, DRC counts the markers that the sign-off judges (the rules that
 stock blocks break too aside), and area is the cell area without fill and
 taps (for r01, that of the scanned netlist). Cells are the placed cells
 without fill and taps, spares included, and the spare cells are also counted
-apart. Runs r15 to r18 did not record the global route's overflow, and their
-detailed routing ended with no violation. Rows r16 and r17 give release
-2.1's layout, row r15 release 2.0's, and row r18 a trial of release 2.1's
-clock tree that is not released (its DRC was not run).
+apart. Rows r16 and r17 give release 2.1's layout, row r15 release 2.0's,
+and row r18 a trial of release 2.1's clock tree that is not released (its
+DRC was not run).
+
+The overflow of rows r15 on is the total of the router's final congestion
+report, read by ``make overflow`` (the tools' layer, tools/README.rst, names
+the report): the route stage's first global route run again on the level's
+clock tree database ``4_cts.odb``, with the routing layers and layer
+adjustment of the flow settings it was built from, each layer's overflow
+read too, and checked against the usage over capacity of the database's
+gcell grid. The flow's own route stage prints no overflow and writes its
+congestion report only when overflow remains, so its silence alone does not
+read 0. Every layer, M2 to M7, read 0 on release 2.0's database (r15), on
+release 2.1's (r16, r17) and on the trial's, which its build folder still
+holds (r18), as on release 1.0's, whose global route release 1.1 keeps. The
+reading reports overflow where there is some: with the layer adjustment at
+0.85 release 1.0's database read 130,950, and with signals on M2 to M4 alone
+23,230. The figure is that of the first global route, before the route
+stage's repairs route again. The records of runs r02 to r14 do not say where
+their 0 came from. They give the router's and the DRC's markers (0 and 0),
+which count detailed routing violations, and the route stage has never
+printed the global route's overflow, so their 0 did not come from this
+reading, though it gives 0 on the layouts of releases 1.0 and 2.0 that rows
+r09 to r14 built.
 
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========  ======  ======
 Run  Purpose                        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells   Spares
@@ -32,8 +52,8 @@ r11  release 1.1, scan_out gate     sign-off, PASS  +29.1     0         +8.5    
 r12  release 1.1, release bars      sign-off, PASS  +29.1     0         +8.5       0         0    4,273       24,138  240
 r13  1,250 MHz grade closure        sign-off, PASS  +3.0      0         +3.9       0         0    5,350       32,948  240
 r14  clean build, three levels      sign-off, PASS  +3.0      0         +3.9       0         0    5,350       32,948  240
-r15  release 2.0 hand-off checks    sign-off, PASS  +3.0      0         +3.9       n/a       0    5,350       32,948  240
-r16  release 2.1, power recovery    sign-off, PASS  +2.3      0         +7.6       n/a       0    4,785       30,010  240
-r17  clean build, four levels       sign-off, PASS  +2.3      0         +7.6       n/a       0    4,785       30,010  240
-r18  2.1 clock tree trial, 45 ps    ECO, FAIL       +8.7      0         -0.4       n/a       n/a  4,592       27,571  240
+r15  release 2.0 hand-off checks    sign-off, PASS  +3.0      0         +3.9       0         0    5,350       32,948  240
+r16  release 2.1, power recovery    sign-off, PASS  +2.3      0         +7.6       0         0    4,785       30,010  240
+r17  clean build, four levels       sign-off, PASS  +2.3      0         +7.6       0         0    4,785       30,010  240
+r18  2.1 clock tree trial, 45 ps    ECO, FAIL       +8.7      0         -0.4       0         n/a  4,592       27,571  240
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========  ======  ======
