@@ -13,7 +13,8 @@ more (H1 to H4), and a reading of the plan of release 1.1, the metal-only
 change that gates ``scan_out``, added nine (E1 to E9). Each finding gives the failing case, its severity, the fix now in
 the specification or the reason for none, and the test or run that covers it.
 Testbench runs are named by their plusargs. The readings of the 1,250 MHz
-grade are given in section 6, and those of release 2.1 in section 7.
+grade are given in section 6, those of release 2.1 in section 7, and the
+reading of release 1.2 in section 8.
 
 2. First round
 ==============
@@ -482,3 +483,46 @@ The findings on the change plan are listed in the following table.
      - minor
      - A three-bit select register follows the read pointer only when the entry it moves to holds a counted beat (design specification, section 13.7).
      - ``+test=bubble``, ``+test=stalled``, the stalled-power check of release 2.1, run r16
+
+8. Release 1.2
+==============
+
+Release 1.2, as the design specification gives it in section 14, was read
+against the requirements by one reviewer before the RTL was changed. The
+reading worked release 2.1's change of the RTL through the 941 ps RTL and
+computed the budgets again. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - L1
+     - Release 2.1's first-slice tap, ``first_q[6]``, gives wrong row sums at 941 ps, where the lane takes the flag from the sequencer at the accumulating edge. Each slice then sees the next slice's flag. With K = 128 and one row block, the first GEMV after a reset adds slice 0 to an accumulator that was never cleared (unknown in simulation), and with two row blocks block 0 returns its slice 7 alone.
+     - serious
+     - Release 1.2's taps are taken from the 941 ps sequencer and listed in a table of their own, with the flag on ``first_q[7]`` (design specification, section 14.5).
+     - ``+test=workload``, ``+test=random`` and ``+test=extremes`` against the reference model, and the extra bench ``tests/lane_extremes_tb.sv``, in release 1.2's sign-off
+   * - L2
+     - Release 1.1's frozen table starts from release 1.0's layout and keeps its placement, base layers and clock tree, with goals of no cell added, removed, resized or moved. Release 1.2 removes the 966 registers and clock gates of the two levels and is placed anew, so its sign-off would fail.
+     - moderate
+     - Release 1.2 takes the grade's drop-in table, which holds the ports, pins, pin order and outline and the M8, V8 and M9 layers to release 1.1's final layout.
+     - Sign-off ``frozen`` in release 1.2's sign-off, ``make release-1.2-lef-compare``
+   * - L3
+     - A core derived from release 1.2's netlist moves every pin. Release 1.1's core, kept as it is, fails release 1.1's check of a 54% start within 0.5 points, because the start in it falls to about 52%.
+     - moderate
+     - Release 1.2 keeps release 1.1's core, and its layout check holds the start at no more than 54% and reports it (design specification, section 14.7).
+     - Release 1.2's layout check, ``make release-1.2-layout-case`` (a floorplan with buffers added until the start is a point over the ceiling must fail), ``make release-1.2-lef-compare``
+   * - L4
+     - Release 1.2's ports do not behave as release 2.1's. With the drain held full at K = 128 it takes 29 weight beats before ``wgt_tready`` stays low, not 30, and the workload run takes one cycle less than release 1.1's, so release 2.1's ``+held_beats=30`` fails on it.
+     - moderate
+     - The interface specification states release 1.2's differences from release 1.1 in a section of their own (section 13), and release 1.2's extra bench expects 29 beats.
+     - ``+test=held +held_beats=29`` of the extra bench and ``+test=workload``, in release 1.2's sign-off
+   * - L5
+     - The power estimate counted release 2.0's 32 gate copies of the two register levels, while release 1.1 clocks them through 4 broadcast gates and 2 distribution gates.
+     - minor
+     - The estimate counts 6 gates, with their power measured in release 1.1's sign-off.
+     - The lever table of the design specification, section 14.4, run r15

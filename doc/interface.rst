@@ -425,3 +425,45 @@ The count under back-pressure is one fewer because the row block that waits
 for a drain entry holds one item fewer behind it in the shorter pipeline.
 The drain still holds two row blocks and one beat, and ``res_tvalid`` still
 does not drop when the stall is released.
+
+13. Release 1.2
+===============
+
+Release 1.2 is the 941 ps block with fewer registers in its pipeline
+(design specification, section 14). It keeps release 1.1's clock, ports,
+formats, function, input buffers of two beats, result buffer of two row
+blocks and one beat, configuration timing, and scan protocol, all as
+sections 1 to 10 give them. The pipeline behind the activation read is one
+cycle shorter, while the weight beat still leaves the buffer four cycles
+after its read address. The differences at the ports are given in the
+following table, with the counts of the sign-off's bench runs on release
+1.1 (run r17) and release 1.2 (run r19). Each stays within AXI4-Stream.
+
+=================================== ============================ ============================
+Item                                Release 1.1                  Release 1.2
+=================================== ============================ ============================
+Row sums of a row block after its   as in section 10             one cycle earlier
+last weight beat
+Workload run, first weight beat     2,064 cycles                 2,063 cycles
+to last result beat
+Weight beats accepted while         30 with K = 128              29 with K = 128
+``res_tready`` holds a full drain
+and the weights stream freely
+=================================== ============================ ============================
+
+The count under back-pressure is one fewer because the row block that waits
+for a drain entry holds one item fewer behind it in the shorter pipeline.
+Back-to-back GEMVs still lose four cycles each, and ``wgt_tready`` still
+drops for up to four cycles at the start of a GEMV (section 6).
+
+The reset pipeline is release 1.1's, so the minimum reset stays three
+cycles and the handshake outputs fall and rise at the edges of section 8.
+A configuration with nothing waiting ahead of it is accepted within two
+cycles of its transfer, and a full result buffer releases the stall as an
+entry frees.
+
+Release 1.2's ports do not behave as release 2.1's (section 12). Release
+2.1 registers ``wgt_tvalid`` and ``act_tvalid`` at the pin and holds three
+beats at each input, while release 1.2 holds two and counts a beat at its
+transfer. At K = 128 release 2.1 accepts 30 weight beats under a full
+drain, and its workload run takes 2,064 cycles.

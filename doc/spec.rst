@@ -1067,3 +1067,236 @@ check, with 536 clock buffers in the tree against 414 in release 2.0. The
 added buffers drive leaf clusters of two to four sinks, which the tree
 builder chose under the 20 ps skew limit on this placement. At 45 ps it
 builds 342 buffers (run r18, a trial whose hold and slew were not closed).
+
+14. Power recovery of the 941 ps block (release 1.2)
+=====================================================
+
+14.1 Release
+------------
+
+Release 1.2 is release 1.1 with less standard-cell power. It removes from
+the 941 ps block the two register levels that release 2.1 removed from the
+1,250 MHz grade (section 13), and replaces release 1.1 on the chip without a
+change there. The clock, the function, the footprint and every bar of
+section 2 stay as they are, and the testbench and the reference model judge
+the release unchanged. The level is ``maunder_gemv-1.2``. What the ports
+show differently is given in the interface specification, section 13.
+
+14.2 Targets
+------------
+
+The targets of release 1.2 are given in the following table. Every other
+target is that of section 2.
+
+=================================== ========================================== ==========================
+Target                              Bar                                        Release 1.1
+=================================== ========================================== ==========================
+Standard-cell power at full load    at most 20.5 mW, 10% below release 1.1     22.79 mW (run r15)
+Cell area                           at most 4,273 um2                          4,273 um2 (run r15)
+Registers that load a constant      none                                       none
+Stalled and bubble power            at most 18% of the new full-load figure    7.0% and 7.0% (run r12)
+Spare cells                         240, in release 1.1's clusters             240
+Starting utilization                at most 54% in release 1.1's core          53.96% (run r08)
+Footprint                           release 1.1's final layout, frozen         the same
+=================================== ========================================== ==========================
+
+Standard-cell power is the sign-off's power of the full-load window of the
+workload run at TT, less the macros' share. The footprint is held as for the
+grade (section 12.2), by the ports, pins, pin order and outline and the M8,
+V8 and M9 layers of release 1.1's final layout, and the abstract must equal
+release 1.1's byte for byte.
+
+14.3 Where the power goes
+-------------------------
+
+Release 1.1's sign-off gives 22.79 mW of standard-cell power on the
+full-load window (run r15). It splits by cell class and by unit as given in
+the following tables, by the method of section 13.3.
+
+=============================== ====== ========== ==========
+Class                           Cells  Area (um2) Power (mW)
+=============================== ====== ========== ==========
+flip-flops                      6,533  2,386      11.93
+combinational logic             9,665  1,347      4.59
+clock buffers and inverters     384    71         3.48
+other buffers and inverters     7,481  448        2.64
+clock gates                     75     20         0.15
+standard cells                  24,138 4,273      22.79
+=============================== ====== ========== ==========
+
+=============================== ====== ========== ==========
+Unit                            Cells  Area (um2) Power (mW)
+=============================== ====== ========== ==========
+lanes                           15,222 2,514      13.00
+clock tree                      384    71         3.48
+weight unpacker                 3,089  663        3.15
+broadcast                       1,481  325        2.15
+activation buffer               1,671  311        0.83
+sequencer and reset             314    50         0.12
+other                           335    29         0.03
+result drain                    1,402  283        0.03
+spare cells                     240    27         0.00
+=============================== ====== ========== ==========
+
+As in release 2.0, about half of the power is in the flip-flops. A
+broadcast or distribution register bit takes 2.27 to 2.35 uW at full load,
+most of it on its clock pin. The clock tree takes 3.48 mW for the 6,513
+flip-flops that it clocks, about 0.53 uW a register, since the 20 spare
+flip-flops have their clocks tied. Removing registers is again the strongest
+lever.
+
+14.4 Levers
+-----------
+
+The levers are given in the following table, each with the power that its
+cells take in release 1.1 (run r15). A lever's power counts its flip-flops
+and clock gates, and its registers' share of the clock tree at 0.53 uW
+each.
+
+============================================== ========= ===== ================= =====
+Lever                                          Registers Gates Power in 1.1 (mW) Taken
+============================================== ========= ===== ================= =====
+broadcast level 2 (four 128-bit copies)        512       4     1.17 + 0.27 tree  yes
+weight distribution register                   448       2     1.06 + 0.24 tree  yes
+last stage of the sequencer's shift registers  4         none  0.01 with tree    yes
+constant bits of the lanes' pairs              none      none  0, no such bits   no
+clock gate copies merged                       none      none  0, no copies      no
+power recovery after routing                   none      none  not measured      no
+============================================== ========= ===== ================= =====
+
+The three levers taken remove 964 flip-flops and 6 clock gates, about
+2.75 mW by the figures above, against the 2.29 mW that the target needs.
+Of that, 0.29 mW is the switching of the nets that the two register levels
+drive toward the lanes. Those nets stay, driven by the broadcast's first
+level and the skid buffer's head instead, so the saving is expected between
+about 2.46 and 2.75 mW. The head select adds one flip-flop (section 14.6).
+
+The other levers of section 13.4 do not apply. The 941 ps lanes hold
+resolved sums rather than carry-save pairs, and no register of the block
+loads a constant (the flow checks found no tied register input on release
+1.0's layout, run r15). Release 1.1 clocks each bank through one gate, so
+there are no copies to merge. A power recovery after routing is left out,
+and is to be taken only if the sign-off misses the target.
+
+14.5 Pipeline
+-------------
+
+The pipeline of release 1.2 is one edge shorter behind the read-data
+register, as is release 2.1's. The stages are given in the following
+table.
+
+===== ============================================= =============================================
+Edge  Activation path                               Weight path
+===== ============================================= =============================================
+0     read address register (``sequencer``)
+1     SRAM registered read
+2     read-data register, bank and half select
+3     broadcast, one copy for each side of the band
+4     lane activation operand register              skid buffer head into the lane segment register
+5     select and multiply, eight products
+6     segment sum
+7     scaled segment sum
+8     accumulator, and row-sum register at a
+      row's end
+===== ============================================= =============================================
+
+An item whose address is registered at edge 0 reaches every lane's operand
+registers at edge 4, one cycle inside the five-cycle limit of section 4.1.
+The weight beat still leaves the skid buffer at edge 4, so the read path
+still runs four cycles ahead of it. The start rule of section 4.3, the
+four-cycle fill, the pop of the skid buffer and the weight term of the
+stall prediction are those of release 1.1. Copy 0 of the broadcast feeds
+lanes 0 to 3 south of the band and copy 1 lanes 4 to 7 north of it, each
+bit four operand registers. Segment ``s`` of the head goes to lane ``s``
+alone.
+
+The sequencer's taps of release 1.2 are given in the following table. They
+are taken from the 941 ps sequencer and not from release 2.1's table
+(section 13.5). The 941 ps lane takes the first-slice flag from the
+sequencer at the accumulating edge, while the grade's lane registers it one
+stage ahead (section 12.5). The flag therefore moves one edge earlier with
+the other lane taps, and the weight side does not move.
+
+================================ ========================================= =========================================
+Tap                              Release 1.1                               Release 1.2
+================================ ========================================= =========================================
+stage loads                      ``stage_load[9:1]``                       ``stage_load[8:1]``
+shift registers                  ``valid_q``, ``first_q``, ``last_q``,     ``valid_q``, ``first_q``, ``last_q``,
+                                 ``end_q[8:0]``                            ``end_q[7:0]``
+first-slice flag                 ``first_q[8]``                            ``first_q[7]``
+row-end load                     ``stage_load[9] & last_q[8]``             ``stage_load[8] & last_q[7]``
+end of a GEMV                    ``end_q[8]``                              ``end_q[7]``
+row-end term of the stall        ``valid_q`` and ``last_q`` of stage 8     stages 7 (stalled) and 6
+                                 (stalled) and 7
+weight pop                       ``stage_load[4]``                         unchanged
+start, ``front_empty``           no item in stages 0 to 3                  unchanged
+beat term of the stall           ``valid_q`` of stage 3 (stalled) and 2    unchanged
+``load_ready``                   ``valid_q[1]``                            unchanged
+================================ ========================================= =========================================
+
+The lane stages load as given in the following table.
+
+======================== ================ ================
+Lane register            Release 1.1      Release 1.2
+======================== ================ ================
+operands                 edge 5           edge 4
+products                 edge 6           edge 5
+segment sum              edge 7           edge 6
+scaled segment sum       edge 8           edge 7
+accumulator, row sum     edge 9           edge 8
+======================== ================ ================
+
+14.6 Head select
+----------------
+
+The lanes' segment registers load straight from the skid buffer's head, as
+in release 2.1 (section 13.7). The 941 ps block's buffer has two entries,
+so the select register that drives the head's data multiplexer is one bit
+(``select_q``), against three one-hot bits in the grade. It is reset to
+entry 0. At each edge after which the buffer holds a beat it takes the next
+read pointer, and otherwise it holds its value, so it equals the read
+pointer whenever the head is valid. After a pop that leaves the buffer
+empty, the 448 nets to the lanes therefore keep the beat that was taken and
+switch once at the next beat, as the distribution register's outputs did in
+release 1.1. The head's first-beat flag still follows the read pointer.
+
+14.7 Flow
+---------
+
+Release 1.2 is built from synthesis on, from a copy of the sources with
+release 1.1's patches, the broadcast file of release 2.1's RTL change and
+release 1.2's own RTL change. It takes the grade's flow and model changes
+(section 12.9) but not the grade's clock, constraints or repair effort. The
+copy differs from release 1.1 as follows.
+
+* The core is release 1.1's, 117.234 by 152.280 um inside a 2.16 um margin,
+  and is not derived from the netlist, because a derived core would move
+  every pin. The floorplan report still gives the derived core for
+  comparison.
+* The 964 flip-flops removed take about 350 um2 of cells, two points of
+  the 17,852 um2 core, so the starting utilization falls from release
+  1.1's 53.96% to about 52%. The layout check holds it at no more than the
+  54% that sized the outline, reports it, and holds every signal pin and
+  the outline to release 1.1's abstract. No logic is added to raise the
+  start.
+* The RTL ties ``scan_out`` low. When the flow stitches the chains it
+  drives each ``scan_out[c]`` through release 1.1's gate, a ``NAND2`` of
+  the chain's last ``QN`` and ``scan_en`` followed by an inverter, as the
+  grade does. ``scan_out`` is compared with the RTL's 0 in functional mode.
+* The design file and the functional and shift constraints are release
+  1.1's, and the repairs run at the flow's normal effort.
+* The clock tree is built as in section 7.1, with its 20 ps skew limit, and
+  the SRAM clock gates stay right behind the root buffer. At 941 ps
+  ``scan_en`` reaches every test enable with room, so the grade's copying
+  of the clock gates runs with a limit of 256 registers a gate rather than
+  32. Only the two entries of the result drain, 257 registers each, exceed
+  it, and each of their gates gets one copy, so release 1.2 has 71 gates
+  and copies.
+* The ECO stage after routing repeats its repairs as the grade's does, and
+  the timing models carry the grade's margin for interpolation and its
+  ``max_capacitance`` (section 12.9).
+
+The sign-off of ``maunder_gemv-1.2`` holds the standard-cell power and the
+cell area as goals, holds the footprint as given in section 14.2, and runs
+the extra bench's held run, which expects 29 weight beats (interface
+specification, section 13).
