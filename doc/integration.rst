@@ -516,3 +516,35 @@ interface specification, section 12, gives: row sums come one cycle earlier,
 and under a held result port one weight beat fewer is taken before
 ``wgt_tready`` falls. A vector unit or fabric model that counts on release
 2.0's cycle timing must allow for both.
+
+11. Release 1.2
+===============
+
+Release 1.2 replaces release 1.1 in the 1.0625 GHz chip with about 3 mW less
+standard-cell power a copy. Its abstract ``views/maunder_gemv_1_2.lef`` is
+byte-equal to release 1.1's, and the sign-off's frozen check holds its
+ports, pins, pin order, outline and M8, V8 and M9 layers to release 1.1's
+final layout. The views are built by ``make release-1.2-views`` into
+``build/release_1_2/maunder_gemv/views/``, and those kept under version
+control are given in the following table.
+
+=================================== ==========================================================
+Kept view                           Contents
+=================================== ==========================================================
+``maunder_gemv_1_2.lef``            abstract, equal to release 1.1's
+``maunder_gemv_1_2_SS.lib``         timing model at SS 0.63 V 100 C, 941 ps
+``maunder_gemv_1_2_FF.lib``         timing model at FF 0.77 V 0 C
+``maunder_gemv_1_2_func.sdc``       functional constraints, 941 ps
+``maunder_gemv_1_2_shift.sdc``      scan shift constraints, 10 ns
+=================================== ==========================================================
+
+The models are written as the grade's are (section 9), with a margin for
+the interpolation between table points and a ``max_capacitance`` at each
+output where its transition reaches the limit, so they differ in form from
+release 1.1's. The functional constraints are release 1.1's, with the path
+from ``scan_en`` through the ``scan_out`` gates set false. The chip changes
+its timing models and nothing else. At the ports release 1.2 differs from
+release 1.1 only as the interface specification, section 13, gives: row
+sums come one cycle earlier, and under a held result port one weight beat
+fewer is taken before ``wgt_tready`` falls (29 at K = 128). A vector unit or
+fabric model that counts on release 1.1's cycle timing must allow for both.

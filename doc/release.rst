@@ -518,3 +518,100 @@ Slew violations at SS                0                  5
 
 The trial missed hold at FF by 0.4 ps and slew at five hold buffers, so the
 wider limit is a lever for a later release and is not part of release 2.1.
+
+10. Release 1.2
+===============
+
+10.1 Release
+------------
+
+Release 1.2 is the 941 ps block with 3.05 mW less standard-cell power, the
+level ``maunder_gemv-1.2``. It replaces release 1.1 in the 1.0625 GHz chip
+without a change there: its ports, pins and their order, outline and M8, V8
+and M9 layers are held to release 1.1's final layout by the sign-off's
+frozen check, and its abstract is byte-equal to release 1.1's. Its function
+is release 1.1's, judged by the same testbench and reference model, and its
+port behaviour differs only as the interface specification, section 13,
+gives.
+
+The design is given in the design specification, section 14. It drops the
+broadcast's second register level and the weight distribution register, so
+the pipeline behind the SRAM read is one cycle shorter. Its sources are a
+copy of release 1.1's with the grade's flow and model patches, the
+broadcast hunk of ``release_2_1/rtl.patch`` and the patches of
+``release_1_2/``, built by ``make release-1.2``, so that the sources
+themselves still build releases 1.0, 1.1, 2.0 and 2.1 with the checksums
+of sections 7, 4, 8.3 and 9.3. Its development build gave SIGNOFF PASS (run
+r19, commit ``d540148``), and ``make release-1.2-checksums`` holds a rebuild
+to the checksums of section 10.3.
+
+10.2 Figures
+------------
+
+The main figures of release 1.2 are given in the following table beside
+those of release 1.1.
+
+==================================== ========================= =========================
+Figure                               Release 1.1 (r12, r15)    Release 1.2 (r19)
+==================================== ========================= =========================
+Standard-cell power, full load       22.79 mW                  19.74 mW (goal 20.5 mW)
+Cell area                            4,273 um2                 3,861 um2 (goal 4,273 um2)
+Setup slack, func at SS              +29.1 ps                  +32.8 ps
+Hold slack, func at FF               +8.5 ps                   +7.0 ps
+Setup slack, shift at SS             +6,533 ps                 +6,540 ps
+Port skew at SS                      13.1 ps                   10.9 ps
+Synthesized cells                    19,900                    18,081
+Cells in the final layout            24,138                    21,990
+Starting utilization                 53.96%                    51.79% (at most 54%)
+SLVT share                           7.1%                      8.9%
+Static IR drop                       1.42%, estimate           1.35% (9.4 mV), estimate
+Stalled and bubble power             7.0% and 7.0%             7.5% and 7.5%
+Throughput (nonzeros a cycle)        63.50                     63.53
+Coverage, mutants                    100%; 30/30, 20/20        100%; 29/30, 20/20
+Global route overflow                0                         0
+==================================== ========================= =========================
+
+The mutant figures are those of the design's own bench, which a release run
+counts. With the project's extra bench every drawn mutant is caught.
+
+10.3 Views
+----------
+
+The views of release 1.2 and their SHA-256 are given in the following
+table. The files kept in ``views/`` under the names ``maunder_gemv_1_2*``
+equal these, and release 1.2's sign-off holds them equal to a rebuild. The
+top cell of every view is ``maunder_gemv``.
+
+=================================== ================== ====================================================================
+View                                Kept               SHA-256
+=================================== ================== ====================================================================
+``maunder_gemv.gds``                build only         ``e2a8a297b40d3b580c827fa53f3ff808b61a30faab5eb6dd03d0b42fd48c8514``
+``maunder_gemv.lef``                as ``_1_2``        ``6432bdeb5ff1ac2b9e2bf155d78b55daba4c90a422593b407cad708da05b6624``
+``maunder_gemv_SS.lib``             as ``_1_2``        ``73bdfdb4f2018ca4e1bbd6577f345fecbf439da5de8bf0834b1294afd4538710``
+``maunder_gemv_FF.lib``             as ``_1_2``        ``199d429f6209ed325b50e1d06b508fa2bdf3ff09bc81e073a7d26db521f36766``
+``maunder_gemv.v``                  build only         ``f6db36048f4294765031f82417d344252c0e352cb2e580e4add31c1ac67a572c``
+``maunder_gemv.spef``               build only         ``9305855ef046b9a4a2ee2f89ea43c7ae5c404b576201fa3262f9d2b2a929b369``
+``maunder_gemv_func.sdc``           as ``_1_2``        ``6fdf8cedb0b2334e115e519c810706b32fc762736573806a392ce5b2a3a4e3e6``
+``maunder_gemv_shift.sdc``          as ``_1_2``        ``db682b7393f968521dea5a912b1b96034d3e318854f83659ab4ae45ae8847752``
+=================================== ================== ====================================================================
+
+The abstract has the same checksum as release 1.1's, 2.0's and 2.1's.
+
+10.4 Known limitations
+----------------------
+
+* One mutant survives the locked testbench, the stall prediction's
+  row-end term stuck at 1 while the pipeline runs, as in release 2.1. The
+  project's extra bench catches it in its held run (run r19). A release run
+  counts the design's own bench alone and gives 29 of 30 against a bar of
+  26.
+* The timing models are written as the grade's, with a margin for the
+  interpolation and a ``max_capacitance`` at each output where its
+  transition reaches the limit, so they differ in form from release 1.1's
+  (integration notes, section 11).
+* No power recovery after routing was run, and the clock tree was left as
+  the flow built it, with 406 buffers against release 1.1's 384 (run r19,
+  section 3).
+* The SRAM figures are estimates. DRC covers 42 of the die's 208 windows in
+  each run; the further draws on release 1.2's GDS are given in run r20.
+* The chip's integration owner has not accepted the views.

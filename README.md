@@ -5,12 +5,19 @@ accelerator. It multiplies a 2:4-sparse INT4 weight matrix, streamed in on a
 512-bit AXI4-Stream port, by an INT8 activation vector held in eight
 256x64 SRAMs, and returns exact INT32 row sums on a 64-bit stream. Eight row
 lanes take 64 nonzeros a cycle. The block is a flat ASAP7 hard macro,
-`maunder_gemv`, built in two grades: 941 ps (1.0625 GHz, releases 1.0 and
-1.1) and 800 ps (1.25 GHz, releases 2.0 and 2.1), both at SS 0.63 V 100 C.
+`maunder_gemv`, built in two grades: 941 ps (1.0625 GHz, releases 1.0, 1.1
+and 1.2) and 800 ps (1.25 GHz, releases 2.0 and 2.1), both at SS 0.63 V 100 C.
 
-<img src="doc/layout_2_1.png" alt="Routed layout of maunder_gemv, release 2.1" width="240">
+<img src="doc/layout_1_2.png" alt="Routed layout of maunder_gemv, release 1.2" width="240">
 
 ## Status
+
+Release 1.2, level `maunder_gemv-1.2`, is the 941 ps block with 3.05 mW
+less standard-cell power: 19.74 mW on the full-load window against release
+1.1's 22.79 mW and the goal of 20.5 mW, in 3,861 um2 of cells (design
+specification, section 14). It is a drop-in replacement of release 1.1,
+with an abstract byte-equal to its. Its development build gave SIGNOFF PASS
+(run r19, commit `d540148`).
 
 Release 2.1, level `maunder_gemv_1250-2.1`, is the 1,250 MHz grade with
 3.76 mW less standard-cell power (design specification, section 13). Its
@@ -22,29 +29,30 @@ run r14 (release notes, section 8). Both are drop-in replacements of release
 1.1 (design specification, section 12), and releases 1.0, 1.1 and 2.0 still
 build with the checksums of their release notes.
 
-The targets against the figures of release 1.1 (run r12), release 2.0 (run
-r13) and release 2.1 (run r16) are given in the following table.
+The targets against the figures of release 1.1 (run r12), release 1.2 (run
+r19), release 2.0 (run r13) and release 2.1 (run r16) are given in the
+following table.
 
-| Target | Bar, 941 ps grade | Release 1.1 (r12) | Bar, 1,250 MHz grade | Release 2.0 (r13) | Release 2.1 (r16) | Measured by |
-|---|---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 941 ps | +29.1 ps (func), +6,533 ps (shift) | 800 ps | +3.0 ps (func), +6,652 ps (shift) | +2.3 ps (func), +6,645 ps (shift) | `signoff` slack |
-| Hold at FF | no negative slack | +8.5 ps | no negative slack | +3.9 ps | +7.6 ps | `signoff` slack |
-| Uncertainty, OCV | 28 / 8 ps, 5% | in both SDCs | 28 / 8 ps, 5% | in both SDCs | in both SDCs | `signoff` sdc |
-| Port delays | wgt 375, act/res 470, rst_n 420 ps | met, port skew 13.1 ps | unchanged | met, port skew 11.9 ps | met, port skew 10.3 ps | `signoff` sdc, slack, clocks |
-| Starting utilization | 54% | 53.96% | at most 60% in 1.1's outline | 58.24% | 55.21% | `make check-layout` |
-| SLVT share | at most 35% of cells | 7.1% | at most 35% | 8.4% | 8.9% | `make vt-share` |
-| Static IR drop | at most 3% a rail, SRAM at 5 mW | 1.42%, estimate | at most 3%, SRAM at 5.9 mW | 1.63% (11.4 mV), estimate | 1.73% (12.1 mV), estimate | `signoff` ir |
-| Stalled standard-cell power | at most 18% of full load | 7.0% stalled, 7.0% bubble | at most 18% | 9.9% stalled, 9.9% bubble | 12.3% stalled, 12.3% bubble | `make stall-power` |
-| Throughput | at least 60 nonzeros a cycle | 63.5 | at least 60 | 63.47 | 63.50 | testbench `+test=workload` |
-| Keep-out | 25 x 25 um north-east | empty and blocked | unchanged | empty and blocked | empty and blocked | `make check-layout` |
-| Routing layers | signals M1 to M7, grid to M9 | signals M2 to M7 | unchanged | signals M2 to M7 | signals M2 to M7 | `signoff` routing |
-| Size | at most 40,000 cells | 19,900 synthesized | at most 40,000 | 25,759 synthesized, 32,948 in the final layout with 240 spare cells | 22,840 synthesized, 30,010 in the final layout with 240 spare cells | `signoff` size |
-| Outline | die at most 19,036 um2 | 19,035 um2 | 19,034 to 19,036 um2, pins as 1.1 | 19,035 um2, frozen check passed | 19,035 um2, frozen check passed | `signoff` goals, frozen |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 30 of 30, 20 of 20 | same | 100%; 29 of 30, 20 of 20 | 100%; 28 of 30 (30 of 30 with the extra bench), 20 of 20 | `signoff` coverage, mutants |
-| `scan_out` in functional mode | 0 while `scan_en` is 0 | proved equal to the RTL's 0 | same | proved equal to the RTL's 0 | proved equal to the RTL's 0 | `signoff` equiv, rtl |
-| Standard-cell power at full load | none | 22.79 mW (r15) | release 2.1 at most 28.8 mW | 30.34 mW | 26.58 mW | `signoff` goals |
-| Cell area | none | 4,273 um2 | release 2.1 at most 5,350 um2 | 5,350 um2 | 4,785 um2 | `signoff` goals |
-| Timing models | no arc shorter than the block | worst -0.03 ps at the nominal point | same, between points too | see the release notes, section 8.3 | worst margin 0.00 ps, between points too | `make model-compare` |
+| Target | Bar, 941 ps grade | Release 1.1 (r12) | Release 1.2 (r19) | Bar, 1,250 MHz grade | Release 2.0 (r13) | Release 2.1 (r16) | Measured by |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C | 941 ps | +29.1 ps (func), +6,533 ps (shift) | +32.8 ps (func), +6,540 ps (shift) | 800 ps | +3.0 ps (func), +6,652 ps (shift) | +2.3 ps (func), +6,645 ps (shift) | `signoff` slack |
+| Hold at FF | no negative slack | +8.5 ps | +7.0 ps | no negative slack | +3.9 ps | +7.6 ps | `signoff` slack |
+| Uncertainty, OCV | 28 / 8 ps, 5% | in both SDCs | in both SDCs | 28 / 8 ps, 5% | in both SDCs | in both SDCs | `signoff` sdc |
+| Port delays | wgt 375, act/res 470, rst_n 420 ps | met, port skew 13.1 ps | met, port skew 10.9 ps | unchanged | met, port skew 11.9 ps | met, port skew 10.3 ps | `signoff` sdc, slack, clocks |
+| Starting utilization | 54% | 53.96% | 51.79%, at most 54% in 1.1's core | at most 60% in 1.1's outline | 58.24% | 55.21% | `make check-layout` |
+| SLVT share | at most 35% of cells | 7.1% | 8.9% | at most 35% | 8.4% | 8.9% | `make vt-share` |
+| Static IR drop | at most 3% a rail, SRAM at 5 mW | 1.42%, estimate | 1.35% (9.4 mV), estimate | at most 3%, SRAM at 5.9 mW | 1.63% (11.4 mV), estimate | 1.73% (12.1 mV), estimate | `signoff` ir |
+| Stalled standard-cell power | at most 18% of full load | 7.0% stalled, 7.0% bubble | 7.5% stalled, 7.5% bubble | at most 18% | 9.9% stalled, 9.9% bubble | 12.3% stalled, 12.3% bubble | `make stall-power` |
+| Throughput | at least 60 nonzeros a cycle | 63.5 | 63.53 | at least 60 | 63.47 | 63.50 | testbench `+test=workload` |
+| Keep-out | 25 x 25 um north-east | empty and blocked | empty and blocked | unchanged | empty and blocked | empty and blocked | `make check-layout` |
+| Routing layers | signals M1 to M7, grid to M9 | signals M2 to M7 | signals M2 to M7 | unchanged | signals M2 to M7 | signals M2 to M7 | `signoff` routing |
+| Size | at most 40,000 cells | 19,900 synthesized | 18,081 synthesized, 21,990 in the final layout with 240 spare cells | at most 40,000 | 25,759 synthesized, 32,948 in the final layout with 240 spare cells | 22,840 synthesized, 30,010 in the final layout with 240 spare cells | `signoff` size |
+| Outline | die at most 19,036 um2 | 19,035 um2 | 19,035 um2, frozen check passed | 19,034 to 19,036 um2, pins as 1.1 | 19,035 um2, frozen check passed | 19,035 um2, frozen check passed | `signoff` goals, frozen |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 30 of 30, 20 of 20 | 100%; 29 of 30 (30 of 30 with the extra bench), 20 of 20 | same | 100%; 29 of 30, 20 of 20 | 100%; 28 of 30 (30 of 30 with the extra bench), 20 of 20 | `signoff` coverage, mutants |
+| `scan_out` in functional mode | 0 while `scan_en` is 0 | proved equal to the RTL's 0 | proved equal to the RTL's 0 | same | proved equal to the RTL's 0 | proved equal to the RTL's 0 | `signoff` equiv, rtl |
+| Standard-cell power at full load | none | 22.79 mW (r15) | 19.74 mW, at most 20.5 mW | release 2.1 at most 28.8 mW | 30.34 mW | 26.58 mW | `signoff` goals |
+| Cell area | none | 4,273 um2 | 3,861 um2, at most 4,273 um2 | release 2.1 at most 5,350 um2 | 5,350 um2 | 4,785 um2 | `signoff` goals |
+| Timing models | no arc shorter than the block | worst -0.03 ps at the nominal point | 0 failures, between points too | same, between points too | see the release notes, section 8.3 | worst margin 0.00 ps, between points too | `make model-compare` |
 
 ## Build and test
 
@@ -57,13 +65,15 @@ merged by KLayout. The test command, which CI runs:
 
     make ci
 
-It runs, for the 941 ps block, the 1,250 MHz grade and its release 2.1,
+It runs, for the 941 ps block, its release 1.2, the 1,250 MHz grade and
+release 2.1,
 `signoff` on the sources, testbench, coverage and mutants, the twelve
 testbench runs in the team's simulator, the flow through global placement
 with its checks and the proof that its netlist equals the RTL, the early
-sign-off of the placed layout, the floorplan and scan check (for the grades
-with their pins against release 1.1's abstract), and the four-state reset
-simulation. For the 941 ps block it also runs the planted faults of the
+sign-off of the placed layout, the floorplan and scan check (for releases
+1.2, 2.0 and 2.1 with their pins against release 1.1's abstract, and for
+release 1.2 with its failing case of a start over 54%), and the four-state
+reset simulation. For the 941 ps block it also runs the planted faults of the
 layout check and the failing cases of the bench and four-state runs. On
 release 2.0 the flow checks must fail on its 184 register bits that load a
 tie cell and on nothing else, since that layout is their bad input for that
@@ -86,8 +96,11 @@ changes.
 | `make grade-views`, `grade-checks`, `grade-views-keep`, `grade-lef-compare`, `grade-picture`, `grade-scan-enable` | the grade's views, the project's checks on it (scan shift, four-state, threshold share, stalled power, bench, model comparison and its bad inputs, layout check), its views into `views/` as `maunder_gemv_1250*`, its abstract against release 1.1's, its picture `doc/layout_1250.png`, and its `scan_en` timing in scan shift with its failing case |
 | `make release-2.1`, `release-2.1-views`, `release-2.1-checks` | release 2.1 from a copy of the grade's sources with `release_2_1/rtl.patch`, in `build/release_2_1/`, its views, and the project's checks on it |
 | `make release-2.1-views-keep`, `release-2.1-lef-compare`, `release-2.1-picture`, `release-2.1-checksums` | its kept views, its abstract against release 1.1's, its layout picture, and a rebuild against its release notes |
-| `make power-split`, `grade-power-split`, `release-2.1-power-split` | standard-cell power of the last sign-off by cell class and by unit |
-| `make signoff` | release 1.0 from a clean checkout with its sign-off, checks, views and model comparison, then release 1.1, the 1,250 MHz grade and release 2.1 with the same |
+| `make release-1.2`, `release-1.2-views`, `release-1.2-checks`, `release-1.2-layout-case` | release 1.2 from a copy of release 1.1's sources with the grade's flow and model patches and `release_1_2/`'s RTL and flow patches, in `build/release_1_2/`, its views, the project's checks on it, and the layout check on a start over its 54% ceiling, which must fail |
+| `make release-1.2-views-keep`, `release-1.2-lef-compare`, `release-1.2-picture`, `release-1.2-checksums` | its kept views, its abstract against release 1.1's, its layout picture `doc/layout_1_2.png`, and a rebuild against its release notes |
+| `make power-split`, `grade-power-split`, `release-2.1-power-split`, `release-1.2-power-split` | standard-cell power of the last sign-off by cell class and by unit |
+| `make overflow`, `grade-overflow`, `release-2.1-overflow`, `release-1.2-overflow` | the global route's overflow of a level's layout, read in the router |
+| `make signoff` | release 1.0 from a clean checkout with its sign-off, checks, views and model comparison, then release 1.1, release 1.2, the 1,250 MHz grade and release 2.1 with the same, and each layout's global route overflow |
 
 ## Documents and folders
 
@@ -95,7 +108,7 @@ changes.
 - [Interface specification](doc/interface.rst): ports, formats and every outcome at the ports.
 - [Integration notes](doc/integration.rst): views, pins, supply and rules for the neighbours.
 - [Design review](doc/design_review.rst): findings on the plan and what covers them.
-- [Release notes](doc/release.rst): releases 1.0, 1.1, 2.0 and 2.1, their views, checksums and limitations.
+- [Release notes](doc/release.rst): releases 1.0, 1.1, 1.2, 2.0 and 2.1, their views, checksums and limitations.
 - [Runs](runs/runs.rst): the table of runs and a record of each decisive one.
 
 The folders of the repository are listed in the following table.
@@ -115,18 +128,19 @@ The folders of the repository are listed in the following table.
 | `eco/` | release 1.1: change list, its query, and the patches of its flow and tests |
 | `grade_1250/` | the 1,250 MHz grade: make include and the patches of its flow, checks and model writer |
 | `release_2_1/` | release 2.1: make include, the RTL patch on the grade's sources, checksums |
-| `views/` | abstract, timing models and constraints of release 1.1, of the grade as `maunder_gemv_1250*` and of release 2.1 as `maunder_gemv_1250_2_1*`, as handed off |
+| `release_1_2/` | release 1.2: make include, the RTL and flow patches on release 1.1's sources, checksums |
+| `views/` | abstract, timing models and constraints of release 1.1, of release 1.2 as `maunder_gemv_1_2*`, of the grade as `maunder_gemv_1250*` and of release 2.1 as `maunder_gemv_1250_2_1*`, as handed off |
 | `runs/` | run table and records |
 
 ## Open items
 
 Each item is detailed in the release notes, in the section given.
 
-- The chip's integration owner has not accepted the views (sections 6, 8.4 and 9.4).
+- The chip's integration owner has not accepted the views (sections 6, 8.4, 9.4 and 10.4).
 - Every SRAM figure is an estimate, since the kit's SRAM has a typical view only (section 5).
-- DRC covers 42 of 208 windows a run, so further draws were needed (sections 5, 8.4 and 9.4).
+- DRC covers 42 of 208 windows a run, so further draws were needed (sections 5, 8.4, 9.4 and 10.4).
 - A mutant of the seed-5 draw survives with its proof undecided, so `make survivors` exits 1 (section 5).
-- Release 2.0's and 2.1's surviving mutants are caught only by the extra bench (sections 8.4, 9.4).
+- Release 1.2's, 2.0's and 2.1's surviving mutants are caught only by the extra bench (sections 8.4, 9.4 and 10.4).
 - The grade's slacks are thin, +2.3 to +3.9 ps (sections 8.4 and 9.4).
 - The timing models can be short between index points (sections 5 and 8.4).
 - Release 1.1's `scan_out` should drive no more than about 25 fF at SS (section 5).
