@@ -129,6 +129,11 @@ abstract). ``make release-1.2-layout-case`` added buffers to the floorplan
 until its start read 55.00%, and the check failed on it. The abstract
 equals release 1.1's (``make release-1.2-lef-compare``).
 
+The flow checks on the stitched layout found no register input driven by a
+tie cell (``inputs tied 0``), and the spare cells' report of release 1.2
+equals release 1.0's line for line: 240 cells in the same 20 clusters at
+the same places.
+
 The extra bench's held run took 29 weight beats on release 1.2's RTL and
 passed at ``+held_beats=29``. At ``+held_beats=30`` it printed ``BENCH
 FAIL cycle 259: held: 29 weight beats taken while res_tready held a full
