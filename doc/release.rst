@@ -542,8 +542,10 @@ broadcast hunk of ``release_2_1/rtl.patch`` and the patches of
 ``release_1_2/``, built by ``make release-1.2``, so that the sources
 themselves still build releases 1.0, 1.1, 2.0 and 2.1 with the checksums
 of sections 7, 4, 8.3 and 9.3. Its development build gave SIGNOFF PASS (run
-r19, commit ``d540148``), and ``make release-1.2-checksums`` holds a rebuild
-to the checksums of section 10.3.
+r19, commit ``d540148``), ``make release-1.2-checksums`` holds a rebuild
+to the checksums of section 10.3, and ``make signoff`` on a clean checkout
+of commit ``3d9c53c`` built and signed off releases 1.0, 1.1, 1.2, 2.0 and
+2.1 with those checksums (run r20).
 
 10.2 Figures
 ------------

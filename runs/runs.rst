@@ -12,7 +12,7 @@ taps (for r01, that of the scanned netlist). Cells are the placed cells
 without fill and taps, spares included, and the spare cells are also counted
 apart. Rows r16 and r17 give release 2.1's layout, row r15 release 2.0's,
 row r18 a trial of release 2.1's clock tree that is not released (its DRC
-was not run), and row r19 release 1.2's.
+was not run), and rows r19 and r20 release 1.2's.
 
 The overflow of rows r15 on is the total of the router's final congestion
 report, read by ``make overflow`` (the tools' layer, tools/README.rst, names
@@ -57,4 +57,5 @@ r16  release 2.1, power recovery    sign-off, PASS  +2.3      0         +7.6    
 r17  clean build, four levels       sign-off, PASS  +2.3      0         +7.6       0         0    4,785       30,010  240
 r18  2.1 clock tree trial, 45 ps    ECO, FAIL       +8.7      0         -0.4       0         n/a  4,592       27,571  240
 r19  release 1.2, power recovery    sign-off, PASS  +32.8     0         +7.0       0         0    3,861       21,990  240
+r20  clean build, five levels       sign-off, PASS  +32.8     0         +7.0       0         0    3,861       21,990  240
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========  ======  ======

@@ -17,7 +17,9 @@ less standard-cell power: 19.74 mW on the full-load window against release
 1.1's 22.79 mW and the goal of 20.5 mW, in 3,861 um2 of cells (design
 specification, section 14). It is a drop-in replacement of release 1.1,
 with an abstract byte-equal to its. Its development build gave SIGNOFF PASS
-(run r19, commit `d540148`).
+(run r19, commit `d540148`), and a clean checkout of commit `3d9c53c` built
+and signed off all five releases with `make signoff`, every project check
+passing, and each release's checksums or GDS as released (run r20).
 
 Release 2.1, level `maunder_gemv_1250-2.1`, is the 1,250 MHz grade with
 3.76 mW less standard-cell power (design specification, section 13). Its
@@ -77,7 +79,8 @@ reset simulation. For the 941 ps block it also runs the planted faults of the
 layout check and the failing cases of the bench and four-state runs. On
 release 2.0 the flow checks must fail on its 184 register bits that load a
 tie cell and on nothing else, since that layout is their bad input for that
-check. The run took about 16 minutes on a clean clone of commit `73cd701`.
+check. The run took 1,194 s (27 steps) on a clean clone of commit `e7000a3`,
+beside other runs.
 
 The main targets are listed in the following table. `build/` may be a link
 to a cache folder. Each stage reruns only when the content of its inputs
