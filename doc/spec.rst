@@ -928,8 +928,7 @@ power that its cells take in release 2.0 (run r15).
 Lever                                          Registers Power in 2.0 (mW) Taken
 ============================================== ========= ================= ===============
 constant bits of the lanes' pairs              184       0.29 + 0.12 tree  yes
-clock gate copies merged where ``scan_en``     none      0, no gate        no
-has room                                                 qualifies
+clock gate copies merged, ``scan_en`` room     none      0, none qualifies no
 power recovery after routing                   none      not measured      no
 broadcast level 2 (four 128-bit copies)        512       1.41 + 0.33 tree  yes
 weight distribution register                   448       1.26 + 0.29 tree  yes
