@@ -615,5 +615,9 @@ The abstract has the same checksum as release 1.1's, 2.0's and 2.1's.
   the flow built it, with 406 buffers against release 1.1's 384 (run r19,
   section 3).
 * The SRAM figures are estimates. DRC covers 42 of the die's 208 windows in
-  each run; the further draws on release 1.2's GDS are given in run r20.
+  each run. The 40 further draws of run r20, each with 0 markers, reached
+  206 windows with the sign-off's own draw. The other two (11,14 11,15)
+  hold the same shapes as release 1.1, which the draws of release 1.1
+  reached on its own GDS, so every window has been checked on its own
+  shapes (run r20, section 5).
 * The chip's integration owner has not accepted the views.

@@ -151,4 +151,5 @@ layout check and its case (32 s) and the four-state runs (7 s).
 Power recovery after routing and any change of the clock tree were not
 tried. The SRAM figures are estimates, since the kit's SRAM has a typical
 view only. The sign-off's DRC draw covers 42 of the die's 208 windows; the
-further draws on this GDS are given in run r20, section 5.
+further draws on this GDS, which reached every window, are given in run
+r20, section 5.

@@ -80,3 +80,21 @@ The draws ran as ``signoff run signoff/maunder_gemv_release_1_2.toml --only
 drc --seed N -j 2``, three to six at a time, about 16 to 18 minutes each.
 Four finished draws (seeds 9008, 9012, 9025 and 9110) were deleted by a
 slip before they were listed, and ran again.
+
+344 seeds were screened on release 1.2's GDS (``e2a8a297...``, which this
+run's clean build equals), and 40 further draws ran (seeds 9001, 9002,
+9008, 9009, 9010, 9012, 9017, 9025, 9029, 9034, 9036, 9045, 9047, 9057,
+9059, 9060, 9069, 9070, 9075, 9084, 9085, 9090, 9096, 9100, 9109, 9110,
+9116, 9118, 9119, 9124, 9126, 9133, 9137, 9139, 9209, 9222, 9243, 9315,
+9328 and 9414; the last at ``-j 4``). Window 10,6 was drawn by one screened
+seed only, 9414. Every draw passed with 0 markers. ``scripts/drc_windows.py``
+on the 40 draws and the sign-off's own draw of run r19 gives::
+
+    206 of 208 windows reached by 41 draws
+    never reached: 11,14 11,15
+
+``scripts/gds_changed_windows.py --flat`` on release 1.1's and release
+1.2's GDS lists 204 windows within 1 um of a difference and leaves four
+equal (11,14 11,15 12,14 12,15), at the keep-out, which release 1.1's draws
+of run r12 reached on its own GDS. Every window of release 1.2 has
+therefore been checked on its own shapes, 206 of them on its own GDS.
