@@ -28,24 +28,26 @@ holds (r18), as on release 1.0's, whose global route release 1.1 keeps. The
 reading reports overflow where there is some: with the layer adjustment at
 0.85 release 1.0's database read 130,950, and with signals on M2 to M4 alone
 23,230. The figure is that of the first global route, before the route
-stage's repairs route again. The records of runs r02 to r14 do not say where
+stage's repairs route again. The records of runs r09 to r14 do not say where
 their 0 came from. They give the router's and the DRC's markers (0 and 0),
 which count detailed routing violations, and the route stage has never
 printed the global route's overflow, so their 0 did not come from this
 reading, though it gives 0 on the layouts of releases 1.0 and 2.0 that rows
-r09 to r14 built.
+r09 to r14 built. The overflow of rows r02 to r08 is not read. Their records
+give only the router's and the DRC's markers, and the layouts of those runs
+were not rebuilt and read.
 
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========  ======  ======
 Run  Purpose                        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Cells   Spares
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========  ======  ======
 r01  first synthesis, lane count    placement       -15.0     -40.0     n/a        n/a       n/a  3,890       21,589  0
-r02  first sign-off                 FAIL (record)   +22.0     0         +6.7       0         0    4,527       27,086  0
-r03  scan order, delay cells        FAIL (record)   +31.2     0         +8.2       0         0    4,239       23,645  0
-r04  clean build, figures recorded  sign-off, PASS  +31.2     0         +8.2       0         0    4,239       23,645  0
-r05  clean clone, RTL freeze        sign-off, PASS  +31.2     0         +8.2       0         0    4,239       23,645  0
-r06  views, release bars            sign-off, PASS  +31.2     0         +8.2       0         0    4,239       23,645  0
-r07  final rebuild, release bars    sign-off, PASS  +31.2     0         +8.2       0         0    4,239       23,645  0
-r08  spares, ECO stage, models      sign-off, PASS  +29.1     0         +8.5       0         0    4,273       24,138  240
+r02  first sign-off                 FAIL (record)   +22.0     0         +6.7       not read  0    4,527       27,086  0
+r03  scan order, delay cells        FAIL (record)   +31.2     0         +8.2       not read  0    4,239       23,645  0
+r04  clean build, figures recorded  sign-off, PASS  +31.2     0         +8.2       not read  0    4,239       23,645  0
+r05  clean clone, RTL freeze        sign-off, PASS  +31.2     0         +8.2       not read  0    4,239       23,645  0
+r06  views, release bars            sign-off, PASS  +31.2     0         +8.2       not read  0    4,239       23,645  0
+r07  final rebuild, release bars    sign-off, PASS  +31.2     0         +8.2       not read  0    4,239       23,645  0
+r08  spares, ECO stage, models      sign-off, PASS  +29.1     0         +8.5       not read  0    4,273       24,138  240
 r09  release 1.0, release bars      sign-off, PASS  +29.1     0         +8.5       0         0    4,273       24,138  240
 r10  release 1.0 from its commit    sign-off, PASS  +29.1     0         +8.5       0         0    4,273       24,138  240
 r11  release 1.1, scan_out gate     sign-off, PASS  +29.1     0         +8.5       0         0    4,273       24,138  240
