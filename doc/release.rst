@@ -115,6 +115,24 @@ View                        Kept         SHA-256
   simulation, and the path from ``scan_en`` to ``scan_out`` on the project's
   own check (``make scan-enable``), as the sign-off holds ``scan_en``
   constant in both modes.
+* The sign-off's comparison of the final netlist with the RTL (``rtl``),
+  with ``scan_en`` held at 0, proves the 76 outputs, the clocks, edges,
+  resets and sets of 6,513 registers and the 600 SRAM inputs, but the next
+  states of only 5,823 of the 6,521 registers (run r20). The next states of
+  the other 698 rest on 64 random runs of 20,000 cycles, which showed no
+  difference, and the check notes 698 of its 20,223 compare points as not a
+  full proof. They are bits of the lanes' arithmetic registers in all eight
+  lanes: 433 of ``product_q``, 152 of ``scaled_q``, 112 of ``sum_q`` and bit
+  20 of lane 5's ``accumulator_q``.
+* CI's proof against the RTL ran on release 1.0's netlist after placement
+  and scan stitching, which release 1.1 keeps, and gave EQUIVALENT with no
+  compare point open (CI run on a clean clone of commit ``e7000a3``). It
+  claims that for every power-up of that netlist some power-up of the RTL
+  gives the same 68 outputs other than ``scan_out`` and the same 600 SRAM
+  inputs at every cycle, with ``scan_en`` at 0. It pairs no registers, so it
+  proves what the 698 registers pass on to the outputs and the SRAMs but
+  decides nothing at each of them, and it does not cover what the flow
+  changes after scan stitching or the change of section 2.
 * The timing models are compared with the block at the nominal point and at
   the four outer points of every table. Between index points they can be
   short of the block by up to 0.28 ps at the writer's own points and 1.02 ps
@@ -169,6 +187,20 @@ and they reached 207 of its 208 windows, all but 8,14 (run r12). Three of
 the four surviving mutants of section 7.4 are now caught by the testbench's
 check of every SRAM access, and the fourth is the one of section 5 (run
 r12).
+
+The sign-off's comparison of release 1.0's final netlist with the RTL was
+read since, on the clean build of run r20. It proves the 68 outputs other
+than ``scan_out``, which release 1.0 leaves undefined in functional mode and
+the check does not compare, the clocks, edges, resets and sets of 6,513
+registers and the 600 SRAM inputs, but the next states of only 5,823 of the
+6,521 registers. The next states of the other 698, the lane registers that
+section 5 lists for release 1.1, rest on 64 random runs of 20,000 cycles
+with no difference, and the check notes 698 of its 20,215 compare points as
+not a full proof. CI's proof of the netlist after placement and scan
+stitching against the RTL gave EQUIVALENT with no compare point open (CI run
+on a clean clone of commit ``e7000a3``). As section 5 gives, it compares
+only the outputs and the SRAM inputs and pairs no registers, so it decides
+nothing at the 698 registers themselves.
 
 7.1 Release
 -----------
@@ -393,6 +425,14 @@ carry a margin for interpolation between their points, and each output's
 * The path from ``scan_en`` to ``scan_out`` in scan shift is timed by
   ``make grade-scan-enable`` since run r15 (+3,672 ps setup at SS, +113.7 ps
   hold at FF).
+* The sign-off's comparison of the final netlist with the RTL proves the
+  76 outputs, the next states of all 7,567 registers, the clocks, edges,
+  resets and sets of 7,559 and the 600 SRAM inputs, with ``scan_en`` held at
+  0, so none rests on random cycles (run r20). CI's proof of the netlist
+  after placement and scan stitching gave EQUIVALENT with no compare point
+  open, on the 68 outputs other than ``scan_out`` and the 600 SRAM inputs
+  without pairing registers (CI run on a clean clone of commit
+  ``e7000a3``).
 * The chip's integration owner has not accepted the views.
 
 9. Release 2.1
@@ -496,6 +536,13 @@ The abstract has the same checksum as release 1.1's and release 2.0's.
   (11,15 12,15) hold the same shapes as releases 2.0 and 1.1, which the
   draws of release 1.1 reached on its own GDS, so every window has been
   checked on its own shapes (run r16, section 6).
+* The sign-off's comparison of the final netlist with the RTL proves the 76
+  outputs, the next states of all 6,422 registers, the clocks, edges, resets
+  and sets of 6,414 and the 600 SRAM inputs, with ``scan_en`` held at 0, so
+  none rests on random cycles (run r20). CI's proof of the netlist after
+  placement and scan stitching gave EQUIVALENT with no compare point open,
+  on the 68 outputs other than ``scan_out`` and the 600 SRAM inputs without
+  pairing registers (CI run on a clean clone of commit ``e7000a3``).
 * The chip's integration owner has not accepted the views.
 
 9.5 Clock tree trial
@@ -620,4 +667,20 @@ The abstract has the same checksum as release 1.1's, 2.0's and 2.1's.
   hold the same shapes as release 1.1, which the draws of release 1.1
   reached on its own GDS, so every window has been checked on its own
   shapes (run r20, section 5).
+* The sign-off's comparison of the final netlist with the RTL, with
+  ``scan_en`` held at 0, proves the 76 outputs, the clocks, edges, resets
+  and sets of 5,550 registers and the 600 SRAM inputs, but the next states
+  of only 4,844 of the 5,558 registers (run r20). The next states of the
+  other 714 rest on 64 random runs of 20,000 cycles, which showed no
+  difference, and the check notes 714 of its 17,334 compare points as not a
+  full proof. They are bits of the lanes' arithmetic registers in all eight
+  lanes: 450 of ``product_q``, 152 of ``scaled_q`` and 112 of ``sum_q``.
+* CI's proof of release 1.2's netlist after placement and scan stitching
+  against the RTL gave EQUIVALENT with no compare point open (CI run on a
+  clean clone of commit ``e7000a3``). It claims that for every power-up of
+  that netlist some power-up of the RTL gives the same 68 outputs other than
+  ``scan_out`` and the same 600 SRAM inputs at every cycle, with ``scan_en``
+  at 0. It pairs no registers, so it proves what the 714 registers pass on
+  to the outputs and the SRAMs but decides nothing at each of them, and it
+  does not cover what the flow changes after scan stitching.
 * The chip's integration owner has not accepted the views.
