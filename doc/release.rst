@@ -72,6 +72,30 @@ Stalled and bubble power             7.0% and 7.0%        7.0% and 7.0%
 Router and DRC markers               0, 0                 0, 0
 ==================================== ==================== ====================
 
+The figures of release 1.1 against the bars of the 941 ps grade that the
+table above does not give are listed in the following table, each with the
+run that gave it.
+
+================================ =================================== =================================== ===
+Target                           Bar                                 Release 1.1                         Run
+================================ =================================== =================================== ===
+Clock uncertainty, OCV           28 ps setup, 8 ps hold, 5%          in both constraint files            r12
+Port delays                      wgt 375, act and res 470,           met, port skew 13.1 ps              r12
+                                 rst_n 420 ps
+Starting utilization             54%                                 53.96%                              r12
+SLVT share                       at most 35% of cells                7.1%                                r12
+Throughput                       at least 60 nonzeros a cycle        63.5                                r12
+Keep-out                         25 x 25 um north-east               empty and blocked                   r12
+Routing layers                   signals M1 to M7, grid to M9        signals M2 to M7                    r12
+Size                             at most 40,000 cells                19,900 synthesized                  r12
+Outline                          die at most 19,036 um2              19,035 um2                          r12
+Coverage, mutants                90%, 26 of 30, 14 of 20             100%, 30 of 30, 20 of 20            r12
+``scan_out`` in functional mode  0 while ``scan_en`` is 0            proved equal to the RTL's 0         r12
+Standard-cell power, full load   none                                22.79 mW                            r15
+Cell area                        none                                4,273 um2                           r12
+Timing models                    no arc shorter than the block       worst -0.03 ps at the nominal point r12
+================================ =================================== =================================== ===
+
 4. Views
 ========
 
@@ -362,6 +386,25 @@ Stalled and bubble power             7.0% and 7.0%        9.9% and 9.9%
 Throughput (nonzeros a cycle)        63.5                 63.47
 Coverage, mutants                    100%; 30/30, 20/20   100%; 29/30, 20/20
 ==================================== ==================== =========================
+
+The figures of release 2.0 against the bars of the 1,250 MHz grade that the
+table above does not give are listed in the following table, each with the
+run that gave it. The timing models' margins are given in section 8.3.
+
+================================ =================================== =================================== ===
+Target                           Bar                                 Release 2.0                         Run
+================================ =================================== =================================== ===
+Clock uncertainty, OCV           28 ps setup, 8 ps hold, 5%          in both constraint files            r13
+Port delays                      as the 941 ps grade                 met                                 r13
+Keep-out                         25 x 25 um north-east               empty and blocked                   r13
+Routing layers                   signals M1 to M7, grid to M9        signals M2 to M7                    r13
+Size                             at most 40,000 cells                240 spare cells in the final layout r13
+Outline                          die of 19,034 to 19,036 um2, pins   19,035 um2, frozen check passed     r13
+                                 as release 1.1
+``scan_out`` in functional mode  0 while ``scan_en`` is 0            proved equal to the RTL's 0         r13
+Standard-cell power, full load   none                                30.34 mW                            r15
+Cell area                        none                                5,350 um2                           r13
+================================ =================================== =================================== ===
 
 8.3 Views
 ---------
