@@ -68,19 +68,19 @@ merged by KLayout. The test command, which CI runs:
     make ci
 
 It runs, for the 941 ps block, its release 1.2, the 1,250 MHz grade and
-release 2.1,
-`signoff` on the sources, testbench, coverage and mutants, the twelve
-testbench runs in the team's simulator, the flow through global placement
-with its checks and the proof that its netlist equals the RTL, the early
-sign-off of the placed layout, the floorplan and scan check (for releases
-1.2, 2.0 and 2.1 with their pins against release 1.1's abstract, and for
-release 1.2 with its failing case of a start over 54%), and the four-state
-reset simulation. For the 941 ps block it also runs the planted faults of the
-layout check and the failing cases of the bench and four-state runs. On
-release 2.0 the flow checks must fail on its 184 register bits that load a
-tie cell and on nothing else, since that layout is their bad input for that
-check. The run took 1,194 s (27 steps) on a clean clone of commit `e7000a3`,
-beside other runs.
+release 2.1, `signoff` on the sources, testbench, coverage and mutants, the
+twelve testbench runs in the team's simulator, the flow through global
+placement with its checks and the proof that its netlist, with `scan_en` at
+0, acts as the RTL at the outputs and SRAM inputs, the early sign-off of the
+placed layout, the floorplan and scan check (for releases 1.2, 2.0 and 2.1
+with their pins against release 1.1's abstract, and for release 1.2 with its
+failing case of a start over 54%), and the four-state reset simulation. For
+the 941 ps block it also runs the planted faults of the layout check and the
+failing cases of the bench and four-state runs. On release 2.0 the flow
+checks must fail on its 184 register bits that load a tie cell and on
+nothing else, since that layout is their bad input for that check. The run
+took 1,194 s (27 steps) on a clean clone of commit `e7000a3`, beside other
+runs.
 
 The main targets are listed in the following table. `build/` may be a link
 to a cache folder. Each stage reruns only when the content of its inputs
@@ -150,6 +150,7 @@ Each item is detailed in the release notes, in the section given.
 - The ECO stage's repairs have run only on trials (sections 5 and 8.4).
 - Release 2.1's clock tree grew, and a 45 ps skew limit is a lever for a later release (section 9.5).
 - The equivalence checks see only the functional side of the `scan_out` gate (section 5).
+- In releases 1.0 to 1.2 the sign-off compares the next states of 698 to 714 lane registers with the RTL over random cycles only (sections 5, 7 and 10.4).
 - The frozen RTL reads and writes the SRAMs at the first edges of a reset (section 5).
 - The reference model and the testbench were committed after the RTL (section 5).
 - Resets from a random start state are tested only by gate-level runs (section 5).
