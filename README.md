@@ -31,30 +31,31 @@ run r14 (release notes, section 8). Both are drop-in replacements of release
 1.1 (design specification, section 12), and releases 1.0, 1.1 and 2.0 still
 build with the checksums of their release notes.
 
-The targets against the figures of release 1.1 (run r12), release 1.2 (run
-r19), release 2.0 (run r13) and release 2.1 (run r16) are given in the
-following table.
+The bars of each grade and the figures of its current release, release 1.2
+(run r19) and release 2.1 (run r16), are given in the following table. The
+release notes give the figures of releases 1.0, 1.1 and 2.0 in sections 7.2,
+3 and 8.2.
 
-| Target | Bar, 941 ps grade | Release 1.1 (r12) | Release 1.2 (r19) | Bar, 1,250 MHz grade | Release 2.0 (r13) | Release 2.1 (r16) | Measured by |
-|---|---|---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 941 ps | +29.1 ps (func), +6,533 ps (shift) | +32.8 ps (func), +6,540 ps (shift) | 800 ps | +3.0 ps (func), +6,652 ps (shift) | +2.3 ps (func), +6,645 ps (shift) | `signoff` slack |
-| Hold at FF | no negative slack | +8.5 ps | +7.0 ps | no negative slack | +3.9 ps | +7.6 ps | `signoff` slack |
-| Uncertainty, OCV | 28 / 8 ps, 5% | in both SDCs | in both SDCs | 28 / 8 ps, 5% | in both SDCs | in both SDCs | `signoff` sdc |
-| Port delays | wgt 375, act/res 470, rst_n 420 ps | met, port skew 13.1 ps | met, port skew 10.9 ps | unchanged | met, port skew 11.9 ps | met, port skew 10.3 ps | `signoff` sdc, slack, clocks |
-| Starting utilization | 54% | 53.96% | 51.79%, at most 54% in 1.1's core | at most 60% in 1.1's outline | 58.24% | 55.21% | `make check-layout` |
-| SLVT share | at most 35% of cells | 7.1% | 8.9% | at most 35% | 8.4% | 8.9% | `make vt-share` |
-| Static IR drop | at most 3% a rail, SRAM at 5 mW | 1.42%, estimate | 1.35% (9.4 mV), estimate | at most 3%, SRAM at 5.9 mW | 1.63% (11.4 mV), estimate | 1.73% (12.1 mV), estimate | `signoff` ir |
-| Stalled standard-cell power | at most 18% of full load | 7.0% stalled, 7.0% bubble | 7.5% stalled, 7.5% bubble | at most 18% | 9.9% stalled, 9.9% bubble | 12.3% stalled, 12.3% bubble | `make stall-power` |
-| Throughput | at least 60 nonzeros a cycle | 63.5 | 63.53 | at least 60 | 63.47 | 63.50 | testbench `+test=workload` |
-| Keep-out | 25 x 25 um north-east | empty and blocked | empty and blocked | unchanged | empty and blocked | empty and blocked | `make check-layout` |
-| Routing layers | signals M1 to M7, grid to M9 | signals M2 to M7 | signals M2 to M7 | unchanged | signals M2 to M7 | signals M2 to M7 | `signoff` routing |
-| Size | at most 40,000 cells | 19,900 synthesized | 18,081 synthesized, 21,990 in the final layout with 240 spare cells | at most 40,000 | 25,759 synthesized, 32,948 in the final layout with 240 spare cells | 22,840 synthesized, 30,010 in the final layout with 240 spare cells | `signoff` size |
-| Outline | die at most 19,036 um2 | 19,035 um2 | 19,035 um2, frozen check passed | 19,034 to 19,036 um2, pins as 1.1 | 19,035 um2, frozen check passed | 19,035 um2, frozen check passed | `signoff` goals, frozen |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 30 of 30, 20 of 20 | 100%; 29 of 30 (30 of 30 with the extra bench), 20 of 20 | same | 100%; 29 of 30, 20 of 20 | 100%; 28 of 30 (30 of 30 with the extra bench), 20 of 20 | `signoff` coverage, mutants |
-| `scan_out` in functional mode | 0 while `scan_en` is 0 | proved equal to the RTL's 0 | proved equal to the RTL's 0 | same | proved equal to the RTL's 0 | proved equal to the RTL's 0 | `signoff` equiv, rtl |
-| Standard-cell power at full load | none | 22.79 mW (r15) | 19.74 mW, at most 20.5 mW | release 2.1 at most 28.8 mW | 30.34 mW | 26.58 mW | `signoff` goals |
-| Cell area | none | 4,273 um2 | 3,861 um2, at most 4,273 um2 | release 2.1 at most 5,350 um2 | 5,350 um2 | 4,785 um2 | `signoff` goals |
-| Timing models | no arc shorter than the block | worst -0.03 ps at the nominal point | 0 failures, between points too | same, between points too | see the release notes, section 8.3 | worst margin 0.00 ps, between points too | `make model-compare` |
+| Target | Bar, 941 ps grade | Release 1.2 (r19) | Bar, 1,250 MHz grade | Release 2.1 (r16) | Measured by |
+|---|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C | 941 ps | +32.8 ps (func), +6,540 ps (shift) | 800 ps | +2.3 ps (func), +6,645 ps (shift) | `signoff` slack |
+| Hold at FF | no negative slack | +7.0 ps | no negative slack | +7.6 ps | `signoff` slack |
+| Uncertainty, OCV | 28 / 8 ps, 5% | in both SDCs | 28 / 8 ps, 5% | in both SDCs | `signoff` sdc |
+| Port delays | wgt 375, act/res 470, rst_n 420 ps | met, port skew 10.9 ps | unchanged | met, port skew 10.3 ps | `signoff` sdc, slack, clocks |
+| Starting utilization | 54% | 51.79%, at most 54% in 1.1's core | at most 60% in 1.1's outline | 55.21% | `make check-layout` |
+| SLVT share | at most 35% of cells | 8.9% | at most 35% | 8.9% | `make vt-share` |
+| Static IR drop | at most 3% a rail, SRAM at 5 mW | 1.35% (9.4 mV), estimate | at most 3%, SRAM at 5.9 mW | 1.73% (12.1 mV), estimate | `signoff` ir |
+| Stalled standard-cell power | at most 18% of full load | 7.5% stalled, 7.5% bubble | at most 18% | 12.3% stalled, 12.3% bubble | `make stall-power` |
+| Throughput | at least 60 nonzeros a cycle | 63.53 | at least 60 | 63.50 | testbench `+test=workload` |
+| Keep-out | 25 x 25 um north-east | empty and blocked | unchanged | empty and blocked | `make check-layout` |
+| Routing layers | signals M1 to M7, grid to M9 | signals M2 to M7 | unchanged | signals M2 to M7 | `signoff` routing |
+| Size | at most 40,000 cells | 18,081 synthesized, 21,990 in the final layout with 240 spare cells | at most 40,000 | 22,840 synthesized, 30,010 in the final layout with 240 spare cells | `signoff` size |
+| Outline | die at most 19,036 um2 | 19,035 um2, frozen check passed | 19,034 to 19,036 um2, pins as 1.1 | 19,035 um2, frozen check passed | `signoff` goals, frozen |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 29 of 30 (30 of 30 with the extra bench), 20 of 20 | same | 100%; 28 of 30 (30 of 30 with the extra bench), 20 of 20 | `signoff` coverage, mutants |
+| `scan_out` in functional mode | 0 while `scan_en` is 0 | proved equal to the RTL's 0 | same | proved equal to the RTL's 0 | `signoff` equiv, rtl |
+| Standard-cell power at full load | none | 19.74 mW, at most 20.5 mW | release 2.1 at most 28.8 mW | 26.58 mW | `signoff` goals |
+| Cell area | none | 3,861 um2, at most 4,273 um2 | release 2.1 at most 5,350 um2 | 4,785 um2 | `signoff` goals |
+| Timing models | no arc shorter than the block | 0 failures, between points too | same, between points too | worst margin 0.00 ps, between points too | `make model-compare` |
 
 ## Build and test
 
