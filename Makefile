@@ -301,7 +301,7 @@ eco-case: $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def
 .PHONY: eco-case
 
 clean:
-	rm -rf $(RESULTS_DIR) $(ECO_BUILD) $(GRADE_BUILD) $(R21_BUILD) $(R12_BUILD)
+	rm -rf $(RESULTS_DIR) $(ECO_BUILD) $(GRADE_BUILD) $(R21_BUILD) $(R12_BUILD) $(R13_BUILD)
 
 .PHONY: clean
 
@@ -377,4 +377,5 @@ include eco/eco.mk
 include grade_1250/grade.mk
 include release_2_1/release.mk
 include release_1_2/release.mk
+include release_1_3/release.mk
 include tools/overflow.mk

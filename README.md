@@ -101,6 +101,8 @@ changes.
 | `make release-2.1-views-keep`, `release-2.1-lef-compare`, `release-2.1-picture`, `release-2.1-checksums` | its kept views, its abstract against release 1.1's, its layout picture, and a rebuild against its release notes |
 | `make release-1.2`, `release-1.2-views`, `release-1.2-checks`, `release-1.2-layout-case` | release 1.2 from a copy of release 1.1's sources with the grade's flow and model patches and `release_1_2/`'s RTL and flow patches, in `build/release_1_2/`, its views, the project's checks on it, and the layout check on a start over its 54% ceiling, which must fail |
 | `make release-1.2-views-keep`, `release-1.2-lef-compare`, `release-1.2-picture`, `release-1.2-checksums` | its kept views, its abstract against release 1.1's, its layout picture `doc/layout_1_2.png`, and a rebuild against its release notes |
+| `make release-1.3`, `release-1.3-cts`, `release-1.3-route`, `release-1.3-views`, `release-1.3-checks`, `release-1.3-netlist-compare`, `release-1.3-netlist-compare-case` | release 1.3 from release 1.2's synthesized netlist and placement, byte for byte, with the clock tree and later stages from a copy of release 1.2's sources with `release_1_3/flow.patch`, in `build/release_1_3/`, its views, the project's checks on it, the comparison of its netlist and placed layout with release 1.2's, and the same comparison against a netlist with one cell changed, which must fail |
+| `make release-1.3-views-keep`, `release-1.3-lef-compare`, `release-1.3-picture`, `release-1.3-checksums`, `release-1.3-power-split`, `release-1.3-overflow` | its kept views as `maunder_gemv_1_3*`, its abstract against release 1.1's, its layout picture `doc/layout_1_3.png`, a rebuild against `release_1_3/release_1_3.sha256`, its power by cell class and unit, and its global route overflow |
 | `make power-split`, `grade-power-split`, `release-2.1-power-split`, `release-1.2-power-split` | standard-cell power of the last sign-off by cell class and by unit |
 | `make overflow`, `grade-overflow`, `release-2.1-overflow`, `release-1.2-overflow` | the global route's overflow of a level's layout, read in the router |
 | `make signoff` | release 1.0 from a clean checkout with its sign-off, checks, views and model comparison, then release 1.1, release 1.2, the 1,250 MHz grade and release 2.1 with the same, and each layout's global route overflow |
@@ -132,6 +134,7 @@ The folders of the repository are listed in the following table.
 | `grade_1250/` | the 1,250 MHz grade: make include and the patches of its flow, checks and model writer |
 | `release_2_1/` | release 2.1: make include, the RTL patch on the grade's sources, checksums |
 | `release_1_2/` | release 1.2: make include, the RTL and flow patches on release 1.1's sources, checksums |
+| `release_1_3/` | release 1.3: make include and the flow patch on release 1.2's sources |
 | `views/` | abstract, timing models and constraints of release 1.1, of release 1.2 as `maunder_gemv_1_2*`, of the grade as `maunder_gemv_1250*` and of release 2.1 as `maunder_gemv_1250_2_1*`, as handed off |
 | `runs/` | run table and records |
 
