@@ -10,7 +10,8 @@ CI_CORES := 8
 CI_STEPS := function bench-sim bench-sim-case flow early layout layout-cases four-state four-state-case \
     grade-function grade-bench-sim grade-flow grade-early grade-layout grade-four-state \
     r21-function r21-bench-sim r21-flow r21-early r21-layout r21-four-state \
-    r12-function r12-bench-sim r12-flow r12-early r12-layout r12-four-state
+    r12-function r12-bench-sim r12-flow r12-early r12-layout r12-four-state \
+    r13-early
 
 ci:
 	@mkdir -p $(CI_DIR)

@@ -137,6 +137,15 @@ release-1.3-power-split: r13-source
 
 .PHONY: release-1.3-views-keep release-1.3-lef-compare release-1.3-picture release-1.3-power-split
 
+# ---- Continuous integration ---------------------------------------------------
+
+# The netlist and placement are release 1.2's, so CI runs only release 1.3's
+# early sign-off, on the stitched layout of release 1.2's CI steps.
+ci-r13-early: ci-r12-flow r13-source
+	signoff run $(R13_CONFIG) -j $(CI_CORES) --early $(R12_RESULTS)/3_2_scan.def --out $(CI_DIR)/r13_early
+
+.PHONY: ci-r13-early
+
 # ---- Release 1.3 checksums ----------------------------------------------------
 
 release-1.3-checksums: release-1.3-views

@@ -79,8 +79,9 @@ reset simulation. For the 941 ps block it also runs the planted faults of the
 layout check and the failing cases of the bench and four-state runs. On
 release 2.0 the flow checks must fail on its 184 register bits that load a
 tie cell and on nothing else, since that layout is their bad input for that
-check. The run took 1,194 s (27 steps) on a clean clone of commit `e7000a3`,
-beside other runs.
+check. For release 1.3, whose netlist and placement are release 1.2's, it
+runs only the early sign-off, on release 1.2's stitched layout. The run took
+1,194 s (27 steps) on a clean clone of commit `e7000a3`, beside other runs.
 
 The main targets are listed in the following table. `build/` may be a link
 to a cache folder. Each stage reruns only when the content of its inputs
