@@ -160,39 +160,107 @@ power-split: $(RESULTS_DIR)/6_final.v
 signoff/bumps.toml: $(RESULTS_DIR)/2_5_pdn.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< > $@
 
-# Release 1.0 from a clean build folder, with the whole sign-off of that
-# folder, the project's own checks, the hand-off views and the comparison of
-# their timing models with the block; then release 1.1, the ECO on that
-# layout, release 1.2, the 1,250 MHz grade and its release 2.1, each with the
-# same, and the global route overflow of each layout that was placed anew.
-# All run even if one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff:
-	$(MAKE) clean
-	$(MAKE) final signoff/bumps.toml
+# Release 1.0's checks, as release 1.1's
+release-1.0-checks: final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) -D results=$(RESULTS_DIR) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k checks check-layout views model-compare || status=1; \
+	$(MAKE) -k checks check-layout model-compare || status=1; \
 	$(MAKE) check-layout LAYOUT_CHECK_DEF=$(RESULTS_DIR)/6_final.def || status=1; \
-	$(MAKE) release-1.0-checksums || status=1; \
-	$(MAKE) overflow || status=1; \
-	$(MAKE) release-1.1-views || status=1; \
-	signoff run $(ECO_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) release-1.1-checks || status=1; \
-	$(MAKE) release-1.2-views || status=1; \
-	signoff run $(R12_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) release-1.2-checks || status=1; \
-	$(MAKE) release-1.2-checksums release-1.2-overflow || status=1; \
-	$(MAKE) grade-views || status=1; \
-	signoff run $(GRADE_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) grade-checks || status=1; \
-	$(MAKE) grade-checksums grade-overflow || status=1; \
-	$(MAKE) release-2.1-views || status=1; \
-	signoff run $(R21_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) release-2.1-checks || status=1; \
-	$(MAKE) release-2.1-checksums release-2.1-overflow || status=1; \
 	exit $$status
 
-.PHONY: signoff
+.PHONY: release-1.0-checks
+
+# ---- Whole sign-off -----------------------------------------------------------
+
+# Every release from a clean build folder, with its sign-off, the project's
+# checks, its checksums and its global route overflow; SIGNOFF_ARGS=--record
+# renews runs/signoff.csv. The parts run in two lanes side by side, so that
+# at most two heavy jobs (a layout at TOOL_THREADS or a sign-off run) go at
+# once. Every sign-off run but release 1.0's holds its layout to release
+# 1.1's final one, so release 1.1 is built second and the other lane's runs
+# wait for it.
+SIGNOFF_LANE_1 := 1.0-build 1.1-build 1.0-signoff 1.0-checks 1.1-signoff 1.1-checks \
+    grade-build grade-signoff grade-checks
+SIGNOFF_LANE_2 := 1.2-build 1.2-signoff 1.2-checks 1.3-build 1.3-signoff 1.3-checks \
+    2.1-build 2.1-signoff 2.1-checks
+SIGNOFF_PARTS  := $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2)
+
+SIGNOFF_DIR   := build/signoff_parts
+SIGNOFF_TIMES := $(SIGNOFF_DIR)/times.log
+
+# A part runs its goals one at a time (-j 1) in a make of its own, which
+# keeps going past a failed goal. Two makes on one level's build folder
+# would rewrite its stamps at once, so only the lanes run side by side.
+PART_MAKE   = $(MAKE) -j 1 -k
+SIGNOFF_RUN = signoff run $(1) -j $(TOOL_THREADS) $(SIGNOFF_ARGS)
+
+# Goals or command of each part. Release 1.3's comparison with release 1.2
+# comes before the goals that seed its files again.
+part_1.0-build     = $(PART_MAKE) final signoff/bumps.toml views
+part_1.0-signoff   = $(call SIGNOFF_RUN,signoff/$(DESIGN).toml -D results=$(RESULTS_DIR))
+part_1.0-checks    = $(PART_MAKE) release-1.0-checks release-1.0-checksums overflow
+part_1.1-build     = $(PART_MAKE) release-1.1-views
+part_1.1-signoff   = $(call SIGNOFF_RUN,$(ECO_CONFIG))
+part_1.1-checks    = $(PART_MAKE) release-1.1-checks
+part_grade-build   = $(PART_MAKE) grade-views
+part_grade-signoff = $(call SIGNOFF_RUN,$(GRADE_CONFIG))
+part_grade-checks  = $(PART_MAKE) grade-checks grade-checksums grade-overflow
+part_1.2-build     = $(PART_MAKE) release-1.2-views
+part_1.2-signoff   = $(call SIGNOFF_RUN,$(R12_CONFIG))
+part_1.2-checks    = $(PART_MAKE) release-1.2-checks release-1.2-checksums release-1.2-overflow
+part_1.3-build     = $(PART_MAKE) release-1.3-views
+part_1.3-signoff   = $(call SIGNOFF_RUN,$(R13_CONFIG))
+part_1.3-checks    = $(PART_MAKE) release-1.3-netlist-compare release-1.3-checks release-1.3-checksums release-1.3-overflow
+part_2.1-build     = $(PART_MAKE) release-2.1-views
+part_2.1-signoff   = $(call SIGNOFF_RUN,$(R21_CONFIG))
+part_2.1-checks    = $(PART_MAKE) release-2.1-checks release-2.1-checksums release-2.1-overflow
+
+# Lane 1
+signoff-1.1-build:     signoff-1.0-build
+signoff-1.0-signoff:   signoff-1.1-build
+signoff-1.0-checks:    signoff-1.0-signoff
+signoff-1.1-signoff:   signoff-1.0-checks
+signoff-1.1-checks:    signoff-1.1-signoff
+signoff-grade-build:   signoff-1.1-checks
+signoff-grade-signoff: signoff-grade-build
+signoff-grade-checks:  signoff-grade-signoff
+
+# Lane 2
+signoff-1.2-signoff:   signoff-1.2-build signoff-1.1-build
+signoff-1.2-checks:    signoff-1.2-signoff
+signoff-1.3-build:     signoff-1.2-checks
+signoff-1.3-signoff:   signoff-1.3-build
+signoff-1.3-checks:    signoff-1.3-signoff
+signoff-2.1-build:     signoff-1.3-checks
+signoff-2.1-signoff:   signoff-2.1-build
+signoff-2.1-checks:    signoff-2.1-signoff
+
+# Time since $(1), a shell variable of seconds since the epoch, as h:mm:ss
+elapsed = $$(t=$$(( $$(date +%s) - $(1) )); printf '%d:%02d:%02d' $$((t / 3600)) $$((t / 60 % 60)) $$((t % 60)))
+
+# A part never stops make: its outcome and time go to SIGNOFF_TIMES and its
+# output to SIGNOFF_DIR/PART.log.
+$(addprefix signoff-,$(SIGNOFF_PARTS)): signoff-%:
+	@mkdir -p $(SIGNOFF_DIR)
+	@echo "$$(date -u +%T)  $* started" >> $(SIGNOFF_TIMES)
+	@start=$$(date +%s); result=PASS; \
+	$(part_$*) > $(SIGNOFF_DIR)/$*.log 2>&1 || result=FAIL; \
+	echo "$$(date -u +%T)  $* $$result after $(call elapsed,$$start)" | tee -a $(SIGNOFF_TIMES)
+
+signoff-parts: $(addprefix signoff-,$(SIGNOFF_PARTS))
+
+# The target fails unless every part passed.
+signoff:
+	$(MAKE) clean
+	rm -rf $(SIGNOFF_DIR) && mkdir -p $(SIGNOFF_DIR)
+	@date +%s > $(SIGNOFF_DIR)/start
+	@echo "$$(date -u '+%F %T UTC')  make signoff started" | tee $(SIGNOFF_TIMES)
+	$(MAKE) -j 2 -k signoff-parts || true
+	@start=$$(cat $(SIGNOFF_DIR)/start); passed=$$(grep -c ' PASS after ' $(SIGNOFF_TIMES) || true); \
+	echo "$$(date -u '+%F %T UTC')  make signoff ended after $(call elapsed,$$start)," \
+	    "$$passed of $(words $(SIGNOFF_PARTS)) parts passed" | tee -a $(SIGNOFF_TIMES); \
+	test $$passed -eq $(words $(SIGNOFF_PARTS))
+
+.PHONY: signoff signoff-parts $(addprefix signoff-,$(SIGNOFF_PARTS))
 
 # ---- Continuous integration ---------------------------------------------------
 

@@ -106,7 +106,7 @@ changes.
 | `make release-1.3-views-keep`, `release-1.3-lef-compare`, `release-1.3-picture`, `release-1.3-checksums`, `release-1.3-power-split`, `release-1.3-overflow` | its kept views as `maunder_gemv_1_3*`, its abstract against release 1.1's, its layout picture `doc/layout_1_3.png`, a rebuild against `release_1_3/release_1_3.sha256`, its power by cell class and unit, and its global route overflow |
 | `make power-split`, `grade-power-split`, `release-2.1-power-split`, `release-1.2-power-split` | standard-cell power of the last sign-off by cell class and by unit |
 | `make overflow`, `grade-overflow`, `release-2.1-overflow`, `release-1.2-overflow` | the global route's overflow of a level's layout, read in the router |
-| `make signoff` | release 1.0 from a clean checkout with its sign-off, checks, views and model comparison, then release 1.1, release 1.2, the 1,250 MHz grade and release 2.1 with the same, and each layout's global route overflow |
+| `make signoff`, `release-1.0-checks` | every release from a clean build folder with its sign-off, views and the project's checks, the checksums of releases 1.0, 1.2, 1.3, 2.0 and 2.1, the comparison of release 1.3's netlist and placement with release 1.2's, and the global route overflow of each layout but release 1.1's, whose global route is release 1.0's, in two lanes side by side (releases 1.0, 1.1 and the 1,250 MHz grade; releases 1.2, 1.3 and 2.1), with each part's outcome and time in `build/signoff_parts/times.log` and its output beside it; and release 1.0's checks alone, on its placed and routed layout |
 
 ## Documents and folders
 
