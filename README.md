@@ -79,9 +79,10 @@ failing case of a start over 54%), and the four-state reset simulation. For
 the 941 ps block it also runs the planted faults of the layout check and the
 failing cases of the bench and four-state runs. On release 2.0 the flow
 checks must fail on its 184 register bits that load a tie cell and on
-nothing else, since that layout is their bad input for that check. The run
-took 1,194 s (27 steps) on a clean clone of commit `e7000a3`, beside other
-runs.
+nothing else, since that layout is their bad input for that check. For
+release 1.3, whose netlist and placement are release 1.2's, it runs only the
+early sign-off, on release 1.2's stitched layout. The run took 1,194 s (27
+steps) on a clean clone of commit `e7000a3`, beside other runs.
 
 The main targets are listed in the following table. `build/` may be a link
 to a cache folder. Each stage reruns only when the content of its inputs
@@ -102,9 +103,11 @@ changes.
 | `make release-2.1-views-keep`, `release-2.1-lef-compare`, `release-2.1-picture`, `release-2.1-checksums` | its kept views, its abstract against release 1.1's, its layout picture, and a rebuild against its release notes |
 | `make release-1.2`, `release-1.2-views`, `release-1.2-checks`, `release-1.2-layout-case` | release 1.2 from a copy of release 1.1's sources with the grade's flow and model patches and `release_1_2/`'s RTL and flow patches, in `build/release_1_2/`, its views, the project's checks on it, and the layout check on a start over its 54% ceiling, which must fail |
 | `make release-1.2-views-keep`, `release-1.2-lef-compare`, `release-1.2-picture`, `release-1.2-checksums` | its kept views, its abstract against release 1.1's, its layout picture `doc/layout_1_2.png`, and a rebuild against its release notes |
+| `make release-1.3`, `release-1.3-cts`, `release-1.3-route`, `release-1.3-views`, `release-1.3-checks`, `release-1.3-netlist-compare`, `release-1.3-netlist-compare-case` | release 1.3 from release 1.2's synthesized netlist and placement, byte for byte, with the clock tree and later stages from a copy of release 1.2's sources with `release_1_3/flow.patch`, in `build/release_1_3/`, its views, the project's checks on it, the comparison of its netlist and placed layout with release 1.2's, and the same comparison against a netlist with one cell changed, which must fail |
+| `make release-1.3-views-keep`, `release-1.3-lef-compare`, `release-1.3-picture`, `release-1.3-checksums`, `release-1.3-power-split`, `release-1.3-overflow` | its kept views as `maunder_gemv_1_3*`, its abstract against release 1.1's, its layout picture `doc/layout_1_3.png`, a rebuild against `release_1_3/release_1_3.sha256`, its power by cell class and unit, and its global route overflow |
 | `make power-split`, `grade-power-split`, `release-2.1-power-split`, `release-1.2-power-split` | standard-cell power of the last sign-off by cell class and by unit |
 | `make overflow`, `grade-overflow`, `release-2.1-overflow`, `release-1.2-overflow` | the global route's overflow of a level's layout, read in the router |
-| `make signoff` | release 1.0 from a clean checkout with its sign-off, checks, views and model comparison, then release 1.1, release 1.2, the 1,250 MHz grade and release 2.1 with the same, and each layout's global route overflow |
+| `make signoff`, `release-1.0-checks` | every release from a clean build folder with its sign-off, views and the project's checks, the checksums of releases 1.0, 1.2, 1.3, 2.0 and 2.1, the comparison of release 1.3's netlist and placement with release 1.2's, and the global route overflow of each layout but release 1.1's, whose global route is release 1.0's, in two lanes side by side (releases 1.0, 1.1 and the 1,250 MHz grade; releases 1.2, 1.3 and 2.1), with each part's outcome and time in `build/signoff_parts/times.log` and its output beside it; and release 1.0's checks alone, on its placed and routed layout |
 
 ## Documents and folders
 
@@ -133,6 +136,7 @@ The folders of the repository are listed in the following table.
 | `grade_1250/` | the 1,250 MHz grade: make include and the patches of its flow, checks and model writer |
 | `release_2_1/` | release 2.1: make include, the RTL patch on the grade's sources, checksums |
 | `release_1_2/` | release 1.2: make include, the RTL and flow patches on release 1.1's sources, checksums |
+| `release_1_3/` | release 1.3: make include and the flow patch on release 1.2's sources |
 | `views/` | abstract, timing models and constraints of release 1.1, of release 1.2 as `maunder_gemv_1_2*`, of the grade as `maunder_gemv_1250*` and of release 2.1 as `maunder_gemv_1250_2_1*`, as handed off |
 | `runs/` | run table and records |
 
