@@ -152,7 +152,16 @@ POWER_SPLIT_FROM ?= build/signoff/$(DESIGN)/power/instances.tsv
 power-split: $(RESULTS_DIR)/6_final.v
 	python3 scripts/power_split.py $(POWER_SPLIT_FROM) $< $(LAYOUT_LEFS)
 
-.PHONY: clock-report picture drop-map power-split
+# Standard-cell power of a layout, priced with the activity of a sign-off,
+# for trials that have no sign-off of their own
+POWER_ESTIMATE_FROM ?= build/signoff/$(DESIGN)/activity/activity.tcl
+
+power-estimate: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef $(RESULTS_DIR)/1_synth.v
+	LAYOUT_DEF=$< SPEF=$(RESULTS_DIR)/6_final.spef SYNTH_NETLIST=$(RESULTS_DIR)/1_synth.v ACTIVITY=$(POWER_ESTIMATE_FROM) \
+	    $(call run_openroad,scripts/power_estimate.tcl,$(LOG_DIR)/power_estimate.log) || { tail -5 $(LOG_DIR)/power_estimate.log; exit 1; }
+	@sed -n '/^class/,/^pins/p' $(LOG_DIR)/power_estimate.log
+
+.PHONY: clock-report picture drop-map power-split power-estimate
 
 # ---- Sign-off -----------------------------------------------------------------
 

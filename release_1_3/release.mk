@@ -45,8 +45,10 @@ r13-seed: release-1.2-place
 
 # The flow patch changes flow/settings.tcl, which every stage reads, so the
 # copy's make is told (-o) to take the seeded files as they are. Without it,
-# it would synthesize and place the block again.
-R13_MAKE = $(MAKE) -C $(R13_SOURCE) RESULTS_DIR=$(R13_RESULTS) $(foreach file,$(R13_SEED),-o $(R13_RESULTS)/$(file))
+# it would synthesize and place the block again. The tool layer's hook gives
+# the repairs their power pricing, the hold repair its options and the tree
+# its evening out.
+R13_MAKE = REPAIR_HOOK=tools/release_1_3_repair.tcl $(MAKE) -C $(R13_SOURCE) RESULTS_DIR=$(R13_RESULTS) $(foreach file,$(R13_SEED),-o $(R13_RESULTS)/$(file))
 
 release-1.3-cts release-1.3-route: release-1.3-%: r13-source r13-seed
 	$(R13_MAKE) $*
@@ -153,3 +155,12 @@ release-1.3-checksums: release-1.3-views
 	cd $(R13_RESULTS) && sha256sum -c $(abspath $(R13_DIR))/release_1_3.sha256
 
 .PHONY: release-1.3-checksums
+
+# ---- Power estimate -----------------------------------------------------------
+
+# Release 1.3's layout priced with the activity of release 1.2's last
+# sign-off, as the trials of its levers were
+release-1.3-power-estimate: release-1.3
+	$(R13_MAKE) power-estimate POWER_ESTIMATE_FROM=$(abspath build/signoff/$(DESIGN)-1.2/activity/activity.tcl)
+
+.PHONY: release-1.3-power-estimate
