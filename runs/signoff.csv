@@ -60,6 +60,27 @@ maunder_gemv-1.2,stdcell_power_mw,19.7411
 maunder_gemv-1.2,synth_cells,18081
 maunder_gemv-1.2,timed_endpoints,29299
 maunder_gemv-1.2,wire_length_um,181406
+maunder_gemv-1.3,bench_bubble_end_ns,1504.19
+maunder_gemv-1.3,bench_bubble_start_ns,422.038
+maunder_gemv-1.3,bench_cycles,2384
+maunder_gemv-1.3,bench_full_end_ns,2194.88
+maunder_gemv-1.3,bench_full_start_ns,295.003
+maunder_gemv-1.3,bench_nonzeros_per_cycle,63.53
+maunder_gemv-1.3,bench_stall_end_ns,1706.5
+maunder_gemv-1.3,bench_stall_start_ns,671.403
+maunder_gemv-1.3,cell_area_um2,3747.53
+maunder_gemv-1.3,core_area_um2,17852.4
+maunder_gemv-1.3,die_area_um2,19035.4
+maunder_gemv-1.3,excepted_endpoints,8
+maunder_gemv-1.3,exceptions,2
+maunder_gemv-1.3,hold_slack_ns,0.004722
+maunder_gemv-1.3,period_ns,0.941
+maunder_gemv-1.3,power_mw,65.591
+maunder_gemv-1.3,setup_slack_ns,0.031267
+maunder_gemv-1.3,stdcell_power_mw,18.7111
+maunder_gemv-1.3,synth_cells,18081
+maunder_gemv-1.3,timed_endpoints,29299
+maunder_gemv-1.3,wire_length_um,177456
 maunder_gemv_1250,bench_bubble_end_ns,1280.4
 maunder_gemv_1250,bench_bubble_start_ns,360.4
 maunder_gemv_1250,bench_cycles,2386
