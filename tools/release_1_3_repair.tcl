@@ -9,13 +9,14 @@ proc price_power {} {
 }
 
 # Hold repair pads only the ends that miss the margin. By default it also
-# pads ends that meet it narrowly, which took over a thousand delay cells on
-# the input ports of release 1.2 where 43 ends missed.
+# pads ends that meet it narrowly, which took 693 delay cells in release
+# 1.2's route stage, where 12 ends missed.
 proc hold_repair_options {} {
     return {-hold_missed_only}
 }
 
-# Evens out the tree after its leaves were made smaller, within the limit
-proc even_clock_tree {max_skew} {
-    repair_clock_tree -max_skew $max_skew
+# Evens out the tree after its leaves were made smaller, within the skew
+# limit and to the slew aim at the registers
+proc even_clock_tree {max_skew max_slew} {
+    repair_clock_tree -max_skew $max_skew -max_slew $max_slew
 }
