@@ -526,3 +526,42 @@ computed the budgets again. The findings are listed in the following table.
      - minor
      - The estimate counts 6 gates, with their power measured in release 1.1's sign-off.
      - The lever table of the design specification, section 14.4, run r15
+
+9. Release 1.3
+==============
+
+Release 1.3, as the design specification gives it in section 15, was read
+by one reviewer before any layout work. The reading took release 1.2's flow
+scripts and the per-instance power of its sign-off, and costed the levers
+again from the kit's typical tables. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - T1
+     - At their low ends the three levers of the first plan gave 0.4, 0.3 and 0 mW, 0.70 mW against the 0.99 mW that a target of 18.75 mW needed. The 320 leaf buffers hold 0.91 mW of internal power, the upsized flip-flops save only the difference of their internal power, and 1,387 of the 1,980 delay cells sit on the ``wgt_tdata`` and ``act_tdata`` input paths, which the plan had not costed.
+     - serious
+     - Every lever is costed from release 1.2's per-instance power, the input ports' delay cells are a lever of their own, and the target is 18.95 mW (4%). A shortfall after three different attempts is listed as pending with its best figure.
+     - The lever table of section 15.4 and run r21, and the goal on standard-cell power in release 1.3's sign-off
+   * - T2
+     - Hold repaired after the last recovery pass cannot close against the floor. A removed buffer makes a short path faster, and on paths such as ``first_q[7]`` to the lane accumulators, recovered to the floor, the next delay cell costs 32 to 53 ps at SS, more than the setup left.
+     - serious
+     - The recovery stage removes buffers first, repairs hold next, and ends with a pass that only makes cells smaller and takes back any change to a larger cell or a lower threshold.
+     - Hold at FF in release 1.3's sign-off, and the ECO stage's report, which must show no repair of slew or capacitance
+   * - T3
+     - Three targets had no check. The sign-off's setup bar is 0, so a recovery that ended at +8.7 ps would pass a +10 ps floor unseen. The sign-off's equivalence compares release 1.3 with its own synthesized netlist, not with release 1.2's. Nothing showed that the SRAM paths were left out of the recovery.
+     - moderate
+     - A goal on ``setup_slack_func_SS_ns`` of at least 0.010, a make target that compares the synthesized netlist and the placed layout with release 1.2's and is seen to fail on a changed netlist, and a recovery report that lists every SRAM-path cell and stops the stage if one changed.
+     - Release 1.3's sign-off goals, ``make release-1.3-netlist-compare`` and ``release-1.3-netlist-compare-case``, ``reports/5_1_recover.rpt``
+   * - T4
+     - Copying release 1.2's CI steps for a level with the same RTL, netlist and placement adds about 312 s to the 1,194 s of CI and tests nothing new.
+     - moderate
+     - CI gains only release 1.3's early sign-off, on the stitched layout that release 1.2's steps place.
+     - The CI time given in the README

@@ -548,3 +548,40 @@ release 1.1 only as the interface specification, section 13, gives: row
 sums come one cycle earlier, and under a held result port one weight beat
 fewer is taken before ``wgt_tready`` falls (29 at K = 128). A vector unit or
 fabric model that counts on release 1.1's cycle timing must allow for both.
+
+12. Release 1.3
+===============
+
+Release 1.3 replaces releases 1.1 and 1.2 in the 1.0625 GHz chip with about
+1 mW less standard-cell power a copy than release 1.2. Its abstract
+``views/maunder_gemv_1_3.lef`` is byte-equal to release 1.1's, and the
+sign-off's frozen check holds its ports, pins, pin order, outline and M8, V8
+and M9 layers to release 1.1's final layout. Its ports behave as release
+1.2's, cycle for cycle. The views are built by ``make release-1.3-views``
+into ``build/release_1_3/maunder_gemv/views/`` and kept as
+``maunder_gemv_1_3*``, in the same five files as release 1.2's (section 11).
+
+The clock tree has smaller leaves, so the registers are clocked about 24 ps
+later at SS (mean latency 285.9 against 262.4 ps in the sign-off). The port
+budgets count from the mean arrival and are met as before, but the timing
+models' arcs move with the tree, as the view check of each build gives in
+the following table.
+
+=================================== ================= =================
+Arc (largest or shortest of all     Release 1.2 (ps)  Release 1.3 (ps)
+ports)
+=================================== ================= =================
+Largest input setup, SS             174.6             152.8
+Largest input hold, SS              170.1             213.7
+Largest input hold, FF              110.0             126.7
+Longest clock to output, SS         504.8             542.3
+Longest clock to output, FF         289.8             305.0
+=================================== ================= =================
+
+The largest input hold is now that of ``wgt_tvalid`` at SS and of a
+``wgt_tdata`` bit at FF. A top that balances its own tree to the block's
+models, or times hold at the weight port from its fabric's last stage,
+takes release 1.3's models rather than release 1.2's. The block's hold at FF
+is +4.7 ps at its own sign-off, less than release 1.2's +7.0 ps, so a top
+that times the block flat keeps the margin for the 4 to 6 ps that a block's
+hold was seen to lose in flat timing.

@@ -467,3 +467,11 @@ Release 1.2's ports do not behave as release 2.1's (section 12). Release
 beats at each input, while release 1.2 holds two and counts a beat at its
 transfer. At K = 128 release 2.1 accepts 30 weight beats under a full
 drain, and its workload run takes 2,064 cycles.
+
+14. Release 1.3
+===============
+
+Release 1.3 has release 1.2's RTL and netlist, so its ports behave as
+section 13 gives, cycle for cycle, with 29 weight beats under a full drain
+at K = 128. Only the clock's arrival at the registers and the timing models
+differ (integration notes, section 12).

@@ -727,3 +727,112 @@ The abstract has the same checksum as release 1.1's, 2.0's and 2.1's.
   to the outputs and the SRAMs but decides nothing at each of them, and it
   does not cover what the flow changes after scan stitching.
 * The chip's integration owner has not accepted the views.
+
+11. Release 1.3
+===============
+
+11.1 Release
+------------
+
+Release 1.3 is the 941 ps block with 1.03 mW less standard-cell power than
+release 1.2, the level ``maunder_gemv-1.3``. Its RTL, synthesized netlist
+and placement up to detailed placement are release 1.2's, byte for byte,
+and only the clock tree, the routing and the stages after them differ. It
+replaces releases 1.1 and 1.2 in the 1.0625 GHz chip without a change there:
+its ports, pins and their order, outline and M8, V8 and M9 layers are held
+to release 1.1's final layout by the sign-off's frozen check, and its
+abstract is byte-equal to release 1.1's. Its ports behave as release 1.2's
+(interface specification, section 13).
+
+The design is given in the design specification, section 15. It is built by
+``make release-1.3`` from release 1.2's netlist and placement and a copy of
+release 1.2's sources with ``release_1_3/flow.patch`` and the tool layer's
+hook ``tools/release_1_3_repair.tcl``, so that the sources still build
+releases 1.0 to 2.1 with the checksums of their sections.
+``make release-1.3-netlist-compare`` holds the netlist and placement to
+release 1.2's. Its development build gave SIGNOFF PASS (run r21, commit
+``1a29c3a``), and ``make release-1.3-checksums`` holds a rebuild to the
+checksums of section 11.3.
+
+11.2 Figures
+------------
+
+The main figures of release 1.3 are given in the following table beside
+those of release 1.2.
+
+==================================== ========================= =========================
+Figure                               Release 1.2 (r19)         Release 1.3 (r21)
+==================================== ========================= =========================
+Standard-cell power, full load       19.74 mW                  18.71 mW (goal 18.95 mW)
+Cell area                            3,861 um2                 3,747.5 um2 (goal 3,861.3 um2)
+Setup slack, func at SS              +32.8 ps                  +31.3 ps (goal +10 ps)
+Hold slack, func at FF               +7.0 ps                   +4.7 ps
+Setup slack, shift at SS             +6,540 ps                 +6,537 ps
+Port skew at SS                      10.9 ps                   9.9 ps
+Clock slew at TT                     25.2 ps                   39.6 ps (limit 60 ps)
+Synthesized cells                    18,081                    18,081, the same netlist
+Cells in the final layout            21,990                    20,635
+Starting utilization                 51.79% (at most 54%)      51.79%, the same placement
+SLVT share                           8.9%                      5.8%
+Static IR drop                       1.35% (9.4 mV), estimate  1.17% (8.2 mV), estimate
+Throughput (nonzeros a cycle)        63.53                     63.53
+Coverage, mutants                    100%; 29/30, 20/20        100%; 29/30, 20/20
+==================================== ========================= =========================
+
+The stalled and bubble shares and the global route overflow are given in
+run r22, from the clean build.
+
+11.3 Views
+----------
+
+The views of release 1.3 and their SHA-256 are given in the following
+table. The files kept in ``views/`` under the names ``maunder_gemv_1_3*``
+equal these, and release 1.3's sign-off holds them equal to a rebuild. The
+top cell of every view is ``maunder_gemv``.
+
+=================================== ================== ====================================================================
+View                                Kept               SHA-256
+=================================== ================== ====================================================================
+``maunder_gemv.gds``                build only         ``9bbeb1c4ea4141b82884f3fc741a517c8fd168d23c1e61bee821c1a1e31d4927``
+``maunder_gemv.lef``                as ``_1_3``        ``6432bdeb5ff1ac2b9e2bf155d78b55daba4c90a422593b407cad708da05b6624``
+``maunder_gemv_SS.lib``             as ``_1_3``        ``609294ae7d786fbe220aad13dd8d425b172b72141a87b0b43760525936d3a578``
+``maunder_gemv_FF.lib``             as ``_1_3``        ``69af6dabdb7bfc4335ec26212ce53e7c873061787a068383afbec2641f925aa2``
+``maunder_gemv.v``                  build only         ``04d62a873643b8c7735f2c2362c72ff299fa10eba116ce3a6d017c24c7b0e0ce``
+``maunder_gemv.spef``               build only         ``26da03538461858c8b3ae3d0a324451a78c2b0951f2d23f9a35e16a86c672cfe``
+``maunder_gemv_func.sdc``           as ``_1_3``        ``638ed1cd2f4c0d675bd1cf9654142ae5f7259951dae737d8da0b1af3bbf61132``
+``maunder_gemv_shift.sdc``          as ``_1_3``        ``8cbab3a9fa236b353f238a8d8d8e3c9fafd0af6177efc4f643aee3ddea791dd1``
+=================================== ================== ====================================================================
+
+The abstract has the same checksum as release 1.1's, 1.2's, 2.0's and 2.1's.
+
+11.4 Known limitations
+----------------------
+
+* Hold at FF is +4.7 ps at sign-off against release 1.2's +7.0 ps, since
+  hold repair now pads only the ends that miss its 5 ps margin. The routed
+  layout read +3.9 ps on the flow's extraction before the recovery stage's
+  hold repair took it to +5.1 ps. A top that times the block flat keeps the
+  4 to 6 ps that the block's own hold may lose there (integration notes,
+  section 12).
+* The clock reaches the registers about 24 ps later than in release 1.2
+  (285.9 against 262.4 ps mean latency at SS in the sign-off), since the
+  leaves are ``BUFx4``. The port delays count from the mean arrival, so the
+  budgets are unchanged, but the timing models' clock arcs differ
+  (integration notes, section 12).
+* The recovery stage after routing recovered nothing (run r21, section 3).
+* One mutant survives the locked testbench, as in release 1.2, and the
+  project's extra bench catches it in its held run. A release run counts
+  29 of 30 against a bar of 26.
+* The sign-off's comparison of the final netlist with the RTL, with
+  ``scan_en`` held at 0, proves the 76 outputs, the clocks, edges, resets
+  and sets of 5,550 registers and the 600 SRAM inputs, and the next states
+  of 4,842 of the 5,558 registers (run r21). The next states of the other
+  716 rest on 64 random runs of 20,000 cycles, which showed no difference,
+  and the check notes 716 of its 17,334 compare points as not a full proof.
+  They are bits of the lanes' arithmetic registers in all eight lanes: 452
+  of ``product_q``, 152 of ``scaled_q`` and 112 of ``sum_q``. CI's proof of
+  the stitched netlist is release 1.2's (section 10.4), since the netlist
+  and placement are the same.
+* The SRAM figures are estimates. DRC covers 42 of the die's 208 windows in
+  each run, and further draws on release 1.3's GDS are given in run r22.
+* The chip's integration owner has not accepted the views.

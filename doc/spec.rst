@@ -1299,3 +1299,199 @@ The sign-off of ``maunder_gemv-1.2`` holds the standard-cell power and the
 cell area as goals, holds the footprint as given in section 14.2, and runs
 the extra bench's held run, which expects 29 weight beats (interface
 specification, section 13).
+
+15. Physical power recovery of the 941 ps block (release 1.3)
+==============================================================
+
+15.1 Release
+------------
+
+Release 1.3 is release 1.2 laid out again for less standard-cell power. Its
+RTL, its synthesized netlist and its placement up to detailed placement are
+release 1.2's, byte for byte, and only the clock tree, the routing and the
+stages after them change. It replaces releases 1.1 and 1.2 on the chip
+without a change there, and its ports behave as release 1.2's (interface
+specification, section 13). The level is ``maunder_gemv-1.3``.
+
+15.2 Targets
+------------
+
+The targets of release 1.3 are given in the following table. Every other
+target is that of section 2, with the starting utilization and spare cells
+of section 14.2.
+
+=================================== ========================================== ==========================
+Target                              Bar                                        Release 1.2 (run r19)
+=================================== ========================================== ==========================
+Standard-cell power at full load    at most 18.95 mW, 4% below release 1.2     19.74 mW
+Cell area                           at most 3,861.3 um2                        3,861 um2
+Setup at SS in ``func``             at least +10 ps                            +32.8 ps
+Hold at FF                          met, with the flow's 5 ps repair margin    +7.0 ps
+Synthesized netlist, placement      release 1.2's, byte for byte               the same
+Stalled and bubble power            at most 18% of the new full-load figure    7.5% and 7.5%
+Footprint                           release 1.1's final layout, frozen         the same
+=================================== ========================================== ==========================
+
+Cells on paths to and from the SRAMs are not resized or removed after
+routing, since their figures rest on a typical-only view. The hold
+uncertainty, the port delays and the repair margin are not reduced, and the
+ECO stage may not trade slew or capacitance for hold.
+
+15.3 Where the power goes
+-------------------------
+
+Release 1.2's sign-off gives 19.74 mW of standard cells on the full-load
+window (run r19). What the layout itself adds to the netlist's power is
+given in the following table, from that sign-off's per-instance power.
+
+=============================================== ====== ==========
+Cells                                           Count  Power (mW)
+=============================================== ====== ==========
+clock leaf buffers (``BUFx4``, ``x8``, ``x12``)   320    1.95
+clock trunk buffers                             86     0.97
+flip-flops upsized by repair (``SDFHx2`` to x4)  288    0.85 (0.12 over ``x1``)
+delay cells on the ``wgt_tdata`` inputs         1,025  0.27
+delay cells on the ``act_tdata`` inputs         343    0.09
+other delay cells                               612    0.14
+repair buffers (``rebuffer*``)                  1,081  0.78
+=============================================== ====== ==========
+
+A clock buffer's power is its internal power and the switching of the net
+that it drives. The net's share (1.71 mW over the tree) is mostly the
+registers' clock pins, which no tree removes, so a smaller leaf saves only
+its internal power: at TT a ``BUFx4`` takes 0.98 fJ a cycle, a ``BUFx8``
+1.90 fJ and a ``BUFx12`` 2.80 fJ. The 320 leaves take 0.91 mW of internal
+power. A delay cell on an input port toggles with the port's data (about
+0.5 transitions a cycle), and an ``HB4`` gives about 30 ps at FF for the
+energy of an ``HB1``, which gives about 12 ps.
+
+15.4 Levers
+-----------
+
+Each lever was costed from release 1.2's per-instance power before work
+started, and measured on the layout of a trial before the next was taken
+(run r21). The measured gains are those of the project's power estimate on
+the flow's own extraction, with the activity of release 1.2's sign-off
+(``make power-estimate``), which reads release 1.2's own layout 1.3% above
+its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Lever
+     - Costed (mW)
+     - Measured (mW)
+     - Taken
+   * - 1. Leaves of ``BUFx4`` in the builder's clusters, the tree evened out to a 65 ps slew aim at SS within the 20 ps skew limit
+     - 0.40 to 0.55
+     - 0.52
+     - yes
+   * - 2. Input port registers clocked 12 ps ahead of the mean, by a latency that the tree builds as skew
+     - 0.10 to 0.30
+     - -0.73, the tree grew to 570 buffers
+     - no
+   * - 2a. One ``HB4`` delay cell in place of each data input's port buffer
+     - up to 0.36
+     - 0.11
+     - yes
+   * - 3. Power recovery after routing: buffers removed, hold, then only smaller cells, down to the +10 ps floor
+     - 0.15 to 0.40
+     - 0, and 0.015 with nothing kept out
+     - stage kept, nothing recovered
+   * - 4. Delay cells read by path class, and the cause fixed: hold repair pads only the ends that miss the margin
+     - up to 0.11 off the inputs
+     - 0.23
+     - yes
+   * - 5. Repairs that price the power of random inputs
+     - not costed
+     - 0.13
+     - yes
+
+The levers taken add up to 0.99 mW by the estimate, against the 0.79 mW
+that the target needs. Lever 2 was measured at the clock tree stage, the
+others on routed trials, each on top of the ones above it. Lever 2 lost
+because the tree builder can build a register's latency only by delaying the
+rest of the tree, which added a level of buffers. Its aim, fewer delay cells
+on the input paths, is met by levers 2a and 4 instead. Lever 3 found nothing
+to recover with the ``scan_en`` tree, the clock gates' enables, the
+``scan_out`` gates, the stall path and the SRAM paths kept out. With nothing
+kept out it resized 278 cells for 0.015 mW and took setup from +28.7 to
++14.1 ps, so the stage stays in the flow for its hold repair and its report,
+and recovers nothing.
+
+15.5 Clock tree
+---------------
+
+The tree of release 1.3 is planned from the registers that it clocks. Nearly
+every register is behind one of the 63 bank clock gates (5,450 of 5,550
+sinks), so the gates set the tree's shape, and the lanes hold 3,184 of the
+registers. In the south lanes a tile holds 10 to 22 registers in 100 um2, and
+the north lanes, which wrap round the keep-out, 4 to 6. The levels are given
+in the following table, from the clock tree stage of run r21.
+
+======= ================================== ===================================================
+Level   Cells                              Drives
+======= ================================== ===================================================
+0       one ``BUFx12`` at the clock pin    the trunk, and the eight SRAM clock gates directly
+1 to 4  ``BUFx4`` and ``BUFx8`` (83), one  the 63 bank clock gates and the 100 ungated sinks,
+        ``BUFx12``                         each gate's own subtree below it
+5       leaves, 293 ``BUFx4`` and 28       clusters of the builder's, a median of 16 sinks
+        ``BUFx8``                          within about 10 um (x plus y), at most 35 sinks
+======= ================================== ===================================================
+
+The tree builder places the gates and forms the leaf clusters under each
+gate, with the 20 ps skew limit and the tree's own slew aim of 37.5 ps at
+SS. Every leaf is then made a ``BUFx4``. A ``BUFx4`` reaches a 65 ps slew at
+SS at about 20 fF, and a cluster of 16 sinks in a south lane tile is about
+7 fF of clock pins and 5 fF of wire, so the median cluster is well within
+it. The tree is then evened out within the same skew limit, to a slew aim of
+65 ps at SS, which is about 43 ps at TT against the sign-off's 60 ps. In
+doing so the tree builder sizes its own trunk to the smaller loads, and keeps
+a ``BUFx8`` at the 28 leaves whose clusters of about 29 sinks exceed what a
+``BUFx4`` drives at that slew. The SRAM clock gates stay on the root net, as
+in release 1.2.
+
+The cluster size and diameter were not forced. With the leaf cell named to
+the builder from the start, or with its cluster size and diameter set from
+the lanes' density (24 to 48 sinks within 12 to 40 um), it made clusters of
+9 to 14 sinks, about 540 to 800 buffers in all, and more power than release
+1.2's tree (run r21).
+
+15.6 Flow
+---------
+
+Release 1.3 is built from release 1.2's netlist and placement, copied into
+its own build folder, by release 1.2's flow with the changes listed below.
+The tool layer's hook gives the repairs their power pricing, the hold repair
+its option and the tree its evening out.
+
+* In the clock tree stage, after the tree is built and the SRAM clock gates
+  are joined behind the root buffer, the leaves are made ``BUFx4`` and the
+  port buffer of each data input (``wgt_tdata``, ``wgt_tuser``,
+  ``act_tdata``, ``act_tuser``, ``act_tlast``) an ``HB4xp67``. The tree is
+  then evened out as in section 15.5 before the repairs.
+* Every repair from the clock tree stage on prices the power of random
+  inputs, and hold repair pads only the ends that miss the 5 ps margin.
+* A recovery stage after routing (``5_1_recover``) keeps out the ``scan_en``
+  tree, the clock gates' enable and test-enable drivers and nets, the
+  ``scan_out`` gates, the stall path and every cell on a path to or from an
+  SRAM. It removes buffers that the routed slack no longer needs, repairs
+  hold, and ends with a pass that only makes cells smaller, down to +10 ps
+  of setup, taking back any change to a larger cell or a lower threshold. Its
+  report lists every SRAM-path cell and the stage stops if one changed. The
+  ECO stage starts from its layout.
+
+A make target compares release 1.3's synthesized netlist and placed layout
+with release 1.2's and fails on any difference
+(``make release-1.3-netlist-compare``). It was seen to fail on a copy of the
+netlist with one cell changed (``make release-1.3-netlist-compare-case``).
+
+15.7 Status
+-----------
+
+The development build of release 1.3 gave SIGNOFF PASS (run r21): 18.71 mW
+of standard cells on the full-load window, 1.03 mW (5.2%) below release
+1.2, in 3,747.5 um2 of cells, with +31.3 ps of setup at SS and +4.7 ps of
+hold at FF. Its stalled and bubble windows take 6.3% of the full-load
+figure (``make stall-power``), and its SLVT share is 5.8%.

@@ -5,21 +5,23 @@ accelerator. It multiplies a 2:4-sparse INT4 weight matrix, streamed in on a
 512-bit AXI4-Stream port, by an INT8 activation vector held in eight
 256x64 SRAMs, and returns exact INT32 row sums on a 64-bit stream. Eight row
 lanes take 64 nonzeros a cycle. The block is a flat ASAP7 hard macro,
-`maunder_gemv`, built in two grades: 941 ps (1.0625 GHz, releases 1.0, 1.1
-and 1.2) and 800 ps (1.25 GHz, releases 2.0 and 2.1), both at SS 0.63 V 100 C.
+`maunder_gemv`, built in two grades: 941 ps (1.0625 GHz, releases 1.0, 1.1,
+1.2 and 1.3) and 800 ps (1.25 GHz, releases 2.0 and 2.1), both at SS 0.63 V
+100 C.
 
-<img src="doc/layout_1_2.png" alt="Routed layout of maunder_gemv, release 1.2" width="240">
+<img src="doc/layout_1_3.png" alt="Routed layout of maunder_gemv, release 1.3" width="240">
 
 ## Status
 
-Release 1.2, level `maunder_gemv-1.2`, is the 941 ps block with 3.05 mW
-less standard-cell power: 19.74 mW on the full-load window against release
-1.1's 22.79 mW and the goal of 20.5 mW, in 3,861 um2 of cells (design
-specification, section 14). It is a drop-in replacement of release 1.1,
-with an abstract byte-equal to its. Its development build gave SIGNOFF PASS
-(run r19, commit `d540148`), and a clean checkout of commit `3d9c53c` built
-and signed off all five releases with `make signoff`, every project check
-passing, and each release's checksums or GDS as released (run r20).
+Release 1.3, level `maunder_gemv-1.3`, is release 1.2's netlist and
+placement laid out again with a planned clock tree and fewer delay cells:
+18.71 mW of standard cells on the full-load window against release 1.2's
+19.74 mW and the goal of 18.95 mW, in 3,747.5 um2 of cells (design
+specification, section 15). It is a drop-in replacement of releases 1.1 and
+1.2, with an abstract byte-equal to release 1.1's. Its development build
+gave SIGNOFF PASS (run r21, commit `1a29c3a`). Release 1.2 (run r19) took
+the register levers out of the block, and release 1.1 is the ECO of release
+1.0 that gates `scan_out`.
 
 Release 2.1, level `maunder_gemv_1250-2.1`, is the 1,250 MHz grade with
 3.76 mW less standard-cell power (design specification, section 13). Its
@@ -31,30 +33,30 @@ run r14 (release notes, section 8). Both are drop-in replacements of release
 1.1 (design specification, section 12), and releases 1.0, 1.1 and 2.0 still
 build with the checksums of their release notes.
 
-The bars of each grade and the figures of its current release, release 1.2
-(run r19) and release 2.1 (run r16), are given in the following table. The
-release notes give the figures of releases 1.0, 1.1 and 2.0 in sections 7.2,
-3 and 8.2.
+The bars of each grade and the figures of its current release, release 1.3
+(run r21) and release 2.1 (run r16), are given in the following table. The
+release notes give the figures of releases 1.0, 1.1, 1.2 and 2.0 in sections
+7.2, 3, 10.2 and 8.2.
 
-| Target | Bar, 941 ps grade | Release 1.2 (r19) | Bar, 1,250 MHz grade | Release 2.1 (r16) | Measured by |
+| Target | Bar, 941 ps grade | Release 1.3 (r21) | Bar, 1,250 MHz grade | Release 2.1 (r16) | Measured by |
 |---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 941 ps | +32.8 ps (func), +6,540 ps (shift) | 800 ps | +2.3 ps (func), +6,645 ps (shift) | `signoff` slack |
-| Hold at FF | no negative slack | +7.0 ps | no negative slack | +7.6 ps | `signoff` slack |
+| Core clock, setup at SS 0.63 V 100 C | 941 ps | +31.3 ps (func), +6,537 ps (shift) | 800 ps | +2.3 ps (func), +6,645 ps (shift) | `signoff` slack |
+| Hold at FF | no negative slack | +4.7 ps | no negative slack | +7.6 ps | `signoff` slack |
 | Uncertainty, OCV | 28 / 8 ps, 5% | in both SDCs | 28 / 8 ps, 5% | in both SDCs | `signoff` sdc |
-| Port delays | wgt 375, act/res 470, rst_n 420 ps | met, port skew 10.9 ps | unchanged | met, port skew 10.3 ps | `signoff` sdc, slack, clocks |
-| Starting utilization | 54% | 51.79%, at most 54% in 1.1's core | at most 60% in 1.1's outline | 55.21% | `make check-layout` |
-| SLVT share | at most 35% of cells | 8.9% | at most 35% | 8.9% | `make vt-share` |
-| Static IR drop | at most 3% a rail, SRAM at 5 mW | 1.35% (9.4 mV), estimate | at most 3%, SRAM at 5.9 mW | 1.73% (12.1 mV), estimate | `signoff` ir |
-| Stalled standard-cell power | at most 18% of full load | 7.5% stalled, 7.5% bubble | at most 18% | 12.3% stalled, 12.3% bubble | `make stall-power` |
+| Port delays | wgt 375, act/res 470, rst_n 420 ps | met, port skew 9.9 ps | unchanged | met, port skew 10.3 ps | `signoff` sdc, slack, clocks |
+| Starting utilization | 54% | 51.79%, release 1.2's placement | at most 60% in 1.1's outline | 55.21% | `make check-layout` |
+| SLVT share | at most 35% of cells | 5.8% | at most 35% | 8.9% | `make vt-share` |
+| Static IR drop | at most 3% a rail, SRAM at 5 mW | 1.17% (8.2 mV), estimate | at most 3%, SRAM at 5.9 mW | 1.73% (12.1 mV), estimate | `signoff` ir |
+| Stalled standard-cell power | at most 18% of full load | 6.3% stalled, 6.3% bubble | at most 18% | 12.3% stalled, 12.3% bubble | `make stall-power` |
 | Throughput | at least 60 nonzeros a cycle | 63.53 | at least 60 | 63.50 | testbench `+test=workload` |
 | Keep-out | 25 x 25 um north-east | empty and blocked | unchanged | empty and blocked | `make check-layout` |
 | Routing layers | signals M1 to M7, grid to M9 | signals M2 to M7 | unchanged | signals M2 to M7 | `signoff` routing |
-| Size | at most 40,000 cells | 18,081 synthesized, 21,990 in the final layout with 240 spare cells | at most 40,000 | 22,840 synthesized, 30,010 in the final layout with 240 spare cells | `signoff` size |
+| Size | at most 40,000 cells | 18,081 synthesized, 20,635 in the final layout with 240 spare cells | at most 40,000 | 22,840 synthesized, 30,010 in the final layout with 240 spare cells | `signoff` size |
 | Outline | die at most 19,036 um2 | 19,035 um2, frozen check passed | 19,034 to 19,036 um2, pins as 1.1 | 19,035 um2, frozen check passed | `signoff` goals, frozen |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 29 of 30 (30 of 30 with the extra bench), 20 of 20 | same | 100%; 28 of 30 (30 of 30 with the extra bench), 20 of 20 | `signoff` coverage, mutants |
 | `scan_out` in functional mode | 0 while `scan_en` is 0 | proved equal to the RTL's 0 | same | proved equal to the RTL's 0 | `signoff` equiv, rtl |
-| Standard-cell power at full load | none | 19.74 mW, at most 20.5 mW | release 2.1 at most 28.8 mW | 26.58 mW | `signoff` goals |
-| Cell area | none | 3,861 um2, at most 4,273 um2 | release 2.1 at most 5,350 um2 | 4,785 um2 | `signoff` goals |
+| Standard-cell power at full load | release 1.3 at most 18.95 mW | 18.71 mW | release 2.1 at most 28.8 mW | 26.58 mW | `signoff` goals |
+| Cell area | release 1.3 at most 3,861.3 um2 | 3,747.5 um2 | release 2.1 at most 5,350 um2 | 4,785 um2 | `signoff` goals |
 | Timing models | no arc shorter than the block | 0 failures, between points too | same, between points too | worst margin 0.00 ps, between points too | `make model-compare` |
 
 ## Build and test
@@ -106,6 +108,7 @@ changes.
 | `make release-1.3`, `release-1.3-cts`, `release-1.3-route`, `release-1.3-views`, `release-1.3-checks`, `release-1.3-netlist-compare`, `release-1.3-netlist-compare-case` | release 1.3 from release 1.2's synthesized netlist and placement, byte for byte, with the clock tree and later stages from a copy of release 1.2's sources with `release_1_3/flow.patch`, in `build/release_1_3/`, its views, the project's checks on it, the comparison of its netlist and placed layout with release 1.2's, and the same comparison against a netlist with one cell changed, which must fail |
 | `make release-1.3-views-keep`, `release-1.3-lef-compare`, `release-1.3-picture`, `release-1.3-checksums`, `release-1.3-power-split`, `release-1.3-overflow` | its kept views as `maunder_gemv_1_3*`, its abstract against release 1.1's, its layout picture `doc/layout_1_3.png`, a rebuild against `release_1_3/release_1_3.sha256`, its power by cell class and unit, and its global route overflow |
 | `make power-split`, `grade-power-split`, `release-2.1-power-split`, `release-1.2-power-split` | standard-cell power of the last sign-off by cell class and by unit |
+| `make power-estimate`, `release-1.3-power-estimate` | standard-cell power of a layout on the flow's extraction, priced with the activity of a sign-off (release 1.2's for release 1.3), for trials without a sign-off of their own |
 | `make overflow`, `grade-overflow`, `release-2.1-overflow`, `release-1.2-overflow` | the global route's overflow of a level's layout, read in the router |
 | `make signoff`, `release-1.0-checks` | every release from a clean build folder with its sign-off, views and the project's checks, the checksums of releases 1.0, 1.2, 1.3, 2.0 and 2.1, the comparison of release 1.3's netlist and placement with release 1.2's, and the global route overflow of each layout but release 1.1's, whose global route is release 1.0's, in two lanes side by side (releases 1.0, 1.1 and the 1,250 MHz grade; releases 1.2, 1.3 and 2.1), with each part's outcome and time in `build/signoff_parts/times.log` and its output beside it; and release 1.0's checks alone, on its placed and routed layout |
 
@@ -115,7 +118,7 @@ changes.
 - [Interface specification](doc/interface.rst): ports, formats and every outcome at the ports.
 - [Integration notes](doc/integration.rst): views, pins, supply and rules for the neighbours.
 - [Design review](doc/design_review.rst): findings on the plan and what covers them.
-- [Release notes](doc/release.rst): releases 1.0, 1.1, 1.2, 2.0 and 2.1, their views, checksums and limitations.
+- [Release notes](doc/release.rst): releases 1.0, 1.1, 1.2, 1.3, 2.0 and 2.1, their views, checksums and limitations.
 - [Runs](runs/runs.rst): the table of runs and a record of each decisive one.
 
 The folders of the repository are listed in the following table.
@@ -136,26 +139,27 @@ The folders of the repository are listed in the following table.
 | `grade_1250/` | the 1,250 MHz grade: make include and the patches of its flow, checks and model writer |
 | `release_2_1/` | release 2.1: make include, the RTL patch on the grade's sources, checksums |
 | `release_1_2/` | release 1.2: make include, the RTL and flow patches on release 1.1's sources, checksums |
-| `release_1_3/` | release 1.3: make include and the flow patch on release 1.2's sources |
-| `views/` | abstract, timing models and constraints of release 1.1, of release 1.2 as `maunder_gemv_1_2*`, of the grade as `maunder_gemv_1250*` and of release 2.1 as `maunder_gemv_1250_2_1*`, as handed off |
+| `release_1_3/` | release 1.3: make include, the flow patch on release 1.2's sources, checksums |
+| `views/` | abstract, timing models and constraints of release 1.1, of release 1.2 as `maunder_gemv_1_2*`, of release 1.3 as `maunder_gemv_1_3*`, of the grade as `maunder_gemv_1250*` and of release 2.1 as `maunder_gemv_1250_2_1*`, as handed off |
 | `runs/` | run table and records |
 
 ## Open items
 
 Each item is detailed in the release notes, in the section given.
 
-- The chip's integration owner has not accepted the views (sections 6, 8.4, 9.4 and 10.4).
+- The chip's integration owner has not accepted the views (sections 6, 8.4, 9.4, 10.4 and 11.4).
 - Every SRAM figure is an estimate, since the kit's SRAM has a typical view only (section 5).
-- DRC covers 42 of 208 windows a run, so further draws were needed (sections 5, 8.4, 9.4 and 10.4).
+- DRC covers 42 of 208 windows a run, so further draws were needed (sections 5, 8.4, 9.4, 10.4 and 11.4).
 - A mutant of the seed-5 draw survives with its proof undecided, so `make survivors` exits 1 (section 5).
-- Release 1.2's, 2.0's and 2.1's surviving mutants are caught only by the extra bench (sections 8.4, 9.4 and 10.4).
+- Release 1.2's, 1.3's, 2.0's and 2.1's surviving mutants are caught only by the extra bench (sections 8.4, 9.4, 10.4 and 11.4).
+- Release 1.3's hold at FF is +4.7 ps, less than release 1.2's +7.0 ps, and its clock arrives about 24 ps later (section 11.4).
 - The grade's slacks are thin, +2.3 to +3.9 ps (sections 8.4 and 9.4).
 - The timing models can be short between index points (sections 5 and 8.4).
 - Release 1.1's `scan_out` should drive no more than about 25 fF at SS (section 5).
 - The ECO stage's repairs have run only on trials (sections 5 and 8.4).
 - Release 2.1's clock tree grew, and a 45 ps skew limit is a lever for a later release (section 9.5).
 - The equivalence checks see only the functional side of the `scan_out` gate (section 5).
-- In releases 1.0 to 1.2 the sign-off compares the next states of 698 to 714 lane registers with the RTL over random cycles only (sections 5, 7 and 10.4).
+- In releases 1.0 to 1.3 the sign-off compares the next states of 698 to 716 lane registers with the RTL over random cycles only (sections 5, 7, 10.4 and 11.4).
 - The frozen RTL reads and writes the SRAMs at the first edges of a reset (section 5).
 - The reference model and the testbench were committed after the RTL (section 5).
 - Resets from a random start state are tested only by gate-level runs (section 5).
