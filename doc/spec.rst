@@ -1347,17 +1347,17 @@ given in the following table, from that sign-off's per-instance power.
 =============================================== ====== ==========
 Cells                                           Count  Power (mW)
 =============================================== ====== ==========
-clock leaf buffers (``BUFx4``, ``x8``, ``x12``)   320    1.95
-clock trunk buffers                             86     0.97
-flip-flops upsized by repair (``SDFHx2`` to x4)  288    0.85 (0.12 over ``x1``)
-delay cells on the ``wgt_tdata`` inputs         1,025  0.27
-delay cells on the ``act_tdata`` inputs         343    0.09
-other delay cells                               612    0.14
-repair buffers (``rebuffer*``)                  1,081  0.78
+clock leaf buffers (``BUFx4``, ``x8``, ``x12``)   320    2.14
+clock trunk buffers                             86     0.78
+flip-flops upsized by repair (``SDFHx2`` to x4)  288    0.85 (0.16 over ``x1``)
+delay cells on the ``wgt_tdata`` inputs         1,025  0.29
+delay cells on the ``act_tdata`` inputs         343    0.10
+other delay cells                               612    0.12
+repair buffers (``rebuffer*``)                  1,080  0.78
 =============================================== ====== ==========
 
 A clock buffer's power is its internal power and the switching of the net
-that it drives. The net's share (1.71 mW over the tree) is mostly the
+that it drives. The nets' share (1.66 mW over the tree) is mostly the
 registers' clock pins, which no tree removes, so a smaller leaf saves only
 its internal power: at TT a ``BUFx4`` takes 0.98 fJ a cycle, a ``BUFx8``
 1.90 fJ and a ``BUFx12`` 2.80 fJ. The 320 leaves take 0.91 mW of internal
