@@ -751,8 +751,11 @@ hook ``tools/release_1_3_repair.tcl``, so that the sources still build
 releases 1.0 to 2.1 with the checksums of their sections.
 ``make release-1.3-netlist-compare`` holds the netlist and placement to
 release 1.2's. Its development build gave SIGNOFF PASS (run r21, commit
-``1a29c3a``), and ``make release-1.3-checksums`` holds a rebuild to the
-checksums of section 11.3.
+``1a29c3a``), ``make release-1.3-checksums`` holds a rebuild to the
+checksums of section 11.3, and ``make signoff`` on a clean checkout of
+commit ``32b0613`` built and signed off all six releases with those
+checksums (run r22, where release 2.1's checks ran a second time after the
+disk filled).
 
 11.2 Figures
 ------------
@@ -779,8 +782,9 @@ Throughput (nonzeros a cycle)        63.53                     63.53
 Coverage, mutants                    100%; 29/30, 20/20        100%; 29/30, 20/20
 ==================================== ========================= =========================
 
-The stalled and bubble shares and the global route overflow are given in
-run r22, from the clean build.
+Its stalled and bubble windows take 6.3% and 6.3% of the full-load figure
+(``make stall-power``), and its global route overflow is 0 (runs r21 and
+r22).
 
 11.3 Views
 ----------

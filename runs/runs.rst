@@ -12,7 +12,7 @@ taps (for r01, that of the scanned netlist). Cells are the placed cells
 without fill and taps, spares included, and the spare cells are also counted
 apart. Rows r16 and r17 give release 2.1's layout, row r15 release 2.0's,
 row r18 a trial of release 2.1's clock tree that is not released (its DRC
-was not run), rows r19 and r20 release 1.2's, and row r21 release 1.3's.
+was not run), rows r19 and r20 release 1.2's, and rows r21 and r22 release 1.3's.
 
 The overflow of rows r15 on is the total of the router's final congestion
 report, read by ``make overflow`` (the tools' layer, tools/README.rst, names
@@ -62,4 +62,5 @@ r18  2.1 clock tree trial, 45 ps    ECO, FAIL       +8.7      0         -0.4    
 r19  release 1.2, power recovery    sign-off, PASS  +32.8     0         +7.0       0         0    3,861       21,990  240
 r20  clean build, five levels       sign-off, PASS  +32.8     0         +7.0       0         0    3,861       21,990  240
 r21  release 1.3, clock tree, hold  sign-off, PASS  +31.3     0         +4.7       0         0    3,748       20,635  240
+r22  clean build, six levels        sign-off, PASS  +31.3     0         +4.7       0         0    3,748       20,635  240
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========  ======  ======

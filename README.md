@@ -19,7 +19,12 @@ placement laid out again with a planned clock tree and fewer delay cells:
 19.74 mW and the goal of 18.95 mW, in 3,747.5 um2 of cells (design
 specification, section 15). It is a drop-in replacement of releases 1.1 and
 1.2, with an abstract byte-equal to release 1.1's. Its development build
-gave SIGNOFF PASS (run r21, commit `1a29c3a`). Release 1.2 (run r19) took
+gave SIGNOFF PASS (run r21, commit `1a29c3a`). A clean checkout of commit
+`32b0613` built and signed off all six releases with `make signoff` in two
+lanes in 2 h 33 min, each with SIGNOFF PASS and each release's checksums or
+GDS as released (run r22). Release 2.1's project checks failed there on a
+full disk and passed when run again alone in the same build folder, so that
+run was not one uninterrupted `make signoff`. Release 1.2 (run r19) took
 the register levers out of the block, and release 1.1 is the ECO of release
 1.0 that gates `scan_out`.
 
@@ -83,8 +88,10 @@ failing cases of the bench and four-state runs. On release 2.0 the flow
 checks must fail on its 184 register bits that load a tie cell and on
 nothing else, since that layout is their bad input for that check. For
 release 1.3, whose netlist and placement are release 1.2's, it runs only the
-early sign-off, on release 1.2's stitched layout. The run took 1,194 s (27
-steps) on a clean clone of commit `e7000a3`, beside other runs.
+early sign-off, on release 1.2's stitched layout (145 s alone). The run took
+2,689 s (28 steps) on a clean clone of commit `212221f`, beside a `make
+signoff` and DRC draws with a load of about 30 on 15 cores (run r22); run
+r20's 1,194 s for 27 steps was also measured beside other runs.
 
 The main targets are listed in the following table. `build/` may be a link
 to a cache folder. Each stage reruns only when the content of its inputs
