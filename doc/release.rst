@@ -838,5 +838,10 @@ The abstract has the same checksum as release 1.1's, 1.2's, 2.0's and 2.1's.
   the stitched netlist is release 1.2's (section 10.4), since the netlist
   and placement are the same.
 * The SRAM figures are estimates. DRC covers 42 of the die's 208 windows in
-  each run, and further draws on release 1.3's GDS are given in run r22.
+  each run. The 33 further draws of run r22, each with 0 markers, reached
+  194 windows with the sign-off's own draw, and five more hold the same
+  shapes as release 1.2 or 1.1, whose draws reached them. Nine windows
+  (2,3 2,5 2,9 5,3 5,5 7,11 7,15 10,6 10,9) have not been checked on
+  release 1.3's shapes: no seed of the 169 screened draws them (run r22,
+  section 4).
 * The chip's integration owner has not accepted the views.

@@ -156,7 +156,7 @@ Each item is detailed in the release notes, in the section given.
 
 - The chip's integration owner has not accepted the views (sections 6, 8.4, 9.4, 10.4 and 11.4).
 - Every SRAM figure is an estimate, since the kit's SRAM has a typical view only (section 5).
-- DRC covers 42 of 208 windows a run, so further draws were needed (sections 5, 8.4, 9.4, 10.4 and 11.4).
+- DRC covers 42 of 208 windows a run, so further draws were needed (sections 5, 8.4, 9.4, 10.4 and 11.4); nine windows of release 1.3 have not been drawn on its own shapes (section 11.4).
 - A mutant of the seed-5 draw survives with its proof undecided, so `make survivors` exits 1 (section 5).
 - Release 1.2's, 1.3's, 2.0's and 2.1's surviving mutants are caught only by the extra bench (sections 8.4, 9.4, 10.4 and 11.4).
 - Release 1.3's hold at FF is +4.7 ps, less than release 1.2's +7.0 ps, and its clock arrives about 24 ps later (section 11.4).
