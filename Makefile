@@ -223,6 +223,10 @@ part_2.1-build     = $(PART_MAKE) release-2.1-views
 part_2.1-signoff   = $(call SIGNOFF_RUN,$(R21_CONFIG))
 part_2.1-checks    = $(PART_MAKE) release-2.1-checks release-2.1-checksums release-2.1-overflow
 
+# The order of the lanes. With SIGNOFF_PART_ALONE=1, a part's target runs
+# that part alone, in the build folder as it stands (after a failed part, for
+# instance), and does not start the parts before it.
+ifeq ($(SIGNOFF_PART_ALONE),)
 # Lane 1
 signoff-1.1-build:     signoff-1.0-build
 signoff-1.0-signoff:   signoff-1.1-build
@@ -242,6 +246,7 @@ signoff-1.3-checks:    signoff-1.3-signoff
 signoff-2.1-build:     signoff-1.3-checks
 signoff-2.1-signoff:   signoff-2.1-build
 signoff-2.1-checks:    signoff-2.1-signoff
+endif
 
 # Time since $(1), a shell variable of seconds since the epoch, as h:mm:ss
 elapsed = $$(t=$$(( $$(date +%s) - $(1) )); printf '%d:%02d:%02d' $$((t / 3600)) $$((t / 60 % 60)) $$((t % 60)))

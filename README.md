@@ -118,6 +118,7 @@ changes.
 | `make power-estimate`, `release-1.3-power-estimate` | standard-cell power of a layout on the flow's extraction, priced with the activity of a sign-off (release 1.2's for release 1.3), for trials without a sign-off of their own |
 | `make overflow`, `grade-overflow`, `release-2.1-overflow`, `release-1.2-overflow` | the global route's overflow of a level's layout, read in the router |
 | `make signoff`, `release-1.0-checks` | every release from a clean build folder with its sign-off, views and the project's checks, the checksums of releases 1.0, 1.2, 1.3, 2.0 and 2.1, the comparison of release 1.3's netlist and placement with release 1.2's, and the global route overflow of each layout but release 1.1's, whose global route is release 1.0's, in two lanes side by side (releases 1.0, 1.1 and the 1,250 MHz grade; releases 1.2, 1.3 and 2.1), with each part's outcome and time in `build/signoff_parts/times.log` and its output beside it; and release 1.0's checks alone, on its placed and routed layout |
+| `make signoff-PART SIGNOFF_PART_ALONE=1` | one part of `make signoff` (`1.3-checks`, for instance; the parts are listed in the Makefile) alone, in the build folder as it stands, without the parts before it, with its outcome and time added to `build/signoff_parts/times.log` |
 
 ## Documents and folders
 
