@@ -753,9 +753,10 @@ releases 1.0 to 2.1 with the checksums of their sections.
 release 1.2's. Its development build gave SIGNOFF PASS (run r21, commit
 ``1a29c3a``), ``make release-1.3-checksums`` holds a rebuild to the
 checksums of section 11.3, and ``make signoff`` on a clean checkout of
-commit ``32b0613`` built and signed off all six releases with those
-checksums (run r22, where release 2.1's checks ran a second time after the
-disk filled).
+commit ``91d0424`` built and signed off all six releases with those
+checksums in one uninterrupted run of 2 h 52 min, every project check
+passing (run r23; in run r22, on commit ``32b0613``, release 2.1's checks
+ran a second time after the disk filled).
 
 11.2 Figures
 ------------
@@ -783,8 +784,8 @@ Coverage, mutants                    100%; 29/30, 20/20        100%; 29/30, 20/2
 ==================================== ========================= =========================
 
 Its stalled and bubble windows take 6.3% and 6.3% of the full-load figure
-(``make stall-power``), and its global route overflow is 0 (runs r21 and
-r22).
+(``make stall-power``), and its global route overflow is 0 (runs r21 to
+r23).
 
 11.3 Views
 ----------
@@ -838,10 +839,7 @@ The abstract has the same checksum as release 1.1's, 1.2's, 2.0's and 2.1's.
   the stitched netlist is release 1.2's (section 10.4), since the netlist
   and placement are the same.
 * The SRAM figures are estimates. DRC covers 42 of the die's 208 windows in
-  each run. The 33 further draws of run r22, each with 0 markers, reached
-  194 windows with the sign-off's own draw, and five more hold the same
-  shapes as release 1.2 or 1.1, whose draws reached them. Nine windows
-  (2,3 2,5 2,9 5,3 5,5 7,11 7,15 10,6 10,9) have not been checked on
-  release 1.3's shapes: no seed of the 169 screened draws them (run r22,
-  section 4).
+  each run. The 45 further draws of runs r22 and r23, each with 0 markers,
+  reached all 208 windows with the sign-off's own draw, so every window has
+  been checked on release 1.3's own shapes (run r23, section 3).
 * The chip's integration owner has not accepted the views.

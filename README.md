@@ -20,11 +20,11 @@ placement laid out again with a planned clock tree and fewer delay cells:
 specification, section 15). It is a drop-in replacement of releases 1.1 and
 1.2, with an abstract byte-equal to release 1.1's. Its development build
 gave SIGNOFF PASS (run r21, commit `1a29c3a`). A clean checkout of commit
-`32b0613` built and signed off all six releases with `make signoff` in two
-lanes in 2 h 33 min, each with SIGNOFF PASS and each release's checksums or
-GDS as released (run r22). Release 2.1's project checks failed there on a
-full disk and passed when run again alone in the same build folder, so that
-run was not one uninterrupted `make signoff`. Release 1.2 (run r19) took
+`91d0424` built and signed off all six releases with one `make signoff` in
+two lanes in 2 h 52 min: SIGNOFF PASS on each, every project check passing,
+and each release's checksums or GDS as released (run r23). Further DRC
+draws reached all 208 windows of release 1.3's GDS, each with 0 markers
+(runs r22 and r23). Release 1.2 (run r19) took
 the register levers out of the block, and release 1.1 is the ECO of release
 1.0 that gates `scan_out`.
 
@@ -157,7 +157,7 @@ Each item is detailed in the release notes, in the section given.
 
 - The chip's integration owner has not accepted the views (sections 6, 8.4, 9.4, 10.4 and 11.4).
 - Every SRAM figure is an estimate, since the kit's SRAM has a typical view only (section 5).
-- DRC covers 42 of 208 windows a run, so further draws were needed (sections 5, 8.4, 9.4, 10.4 and 11.4); nine windows of release 1.3 have not been drawn on its own shapes (section 11.4).
+- DRC covers 42 of 208 windows a run, so further draws were needed. They reached every window of releases 1.1 to 2.1 on its own shapes or equal ones, and 207 of release 1.0's 208, all but 8,14 (sections 5, 7, 7.4, 8.4, 9.4, 10.4 and 11.4).
 - A mutant of the seed-5 draw survives with its proof undecided, so `make survivors` exits 1 (section 5).
 - Release 1.2's, 1.3's, 2.0's and 2.1's surviving mutants are caught only by the extra bench (sections 8.4, 9.4, 10.4 and 11.4).
 - Release 1.3's hold at FF is +4.7 ps, less than release 1.2's +7.0 ps, and its clock arrives about 24 ps later (section 11.4).
