@@ -207,7 +207,10 @@ parasitics and five kept views equal to the checksums below. Its notes
 follow as released, but for one change of fact: ``views/`` now holds the
 views of release 1.1, so release 1.0's views are kept only in a build.
 The windows of all 182 further DRC draws of release 1.0 were listed since,
-and they reached 207 of its 208 windows, all but 8,14 (run r12). Three of
+and they reached 207 of its 208 windows, all but 8,14 (run r12). Release
+1.1's change leaves 8,14's shapes as they are, and its draws reached that
+window, so every window of release 1.0 has been checked on its own shapes
+or equal ones (run r23, section 4). Three of
 the four surviving mutants of section 7.4 are now caught by the testbench's
 check of every SRAM access, and the fourth is the one of section 5 (run
 r12).

@@ -98,7 +98,23 @@ So every window of release 1.3 has been checked on its own shapes, each
 with 0 markers. The windows of the twelve draws of this run were those that
 their screening listed.
 
-4. What failed or was not run
+4. Release 1.0's window 8,14
+============================
+
+Release 1.0's 182 further draws reached 207 of its 208 windows, all but
+8,14 (run r12). ``scripts/gds_changed_windows.py`` on release 1.0's and
+release 1.1's GDS from this run's build folder lists the 19 windows of run
+r12, section 4, and 8,14 is not among them::
+
+    19 of 208 windows within 1.0 um of a difference
+    changed windows: 7,0 7,1 8,0 8,1 9,0 9,1 10,0 10,1 10,2 11,0 11,1 11,2 11,5 12,0 12,1 12,2 12,3 12,4 12,5
+
+Window 8,14 therefore holds the same shapes in both layouts, and release
+1.1's draws reached it on their GDS (run r12, section 4, lists only six
+other windows as not reached). So every window of release 1.0 has been
+checked on its own shapes or on equal ones, 207 of them on its own GDS.
+
+5. What failed or was not run
 =============================
 
 Nothing failed. The DRC screening and draws ran beside the first 90

@@ -157,7 +157,7 @@ Each item is detailed in the release notes, in the section given.
 
 - The chip's integration owner has not accepted the views (sections 6, 8.4, 9.4, 10.4 and 11.4).
 - Every SRAM figure is an estimate, since the kit's SRAM has a typical view only (section 5).
-- DRC covers 42 of 208 windows a run, so further draws were needed. They reached every window of releases 1.1 to 2.1 on its own shapes or equal ones, and 207 of release 1.0's 208, all but 8,14 (sections 5, 7, 7.4, 8.4, 9.4, 10.4 and 11.4).
+- DRC covers 42 of 208 windows a run, so further draws were needed. They reached every window of every release on its own shapes or on equal shapes of an earlier or later release (sections 5, 7, 8.4, 9.4, 10.4 and 11.4).
 - A mutant of the seed-5 draw survives with its proof undecided, so `make survivors` exits 1 (section 5).
 - Release 1.2's, 1.3's, 2.0's and 2.1's surviving mutants are caught only by the extra bench (sections 8.4, 9.4, 10.4 and 11.4).
 - Release 1.3's hold at FF is +4.7 ps, less than release 1.2's +7.0 ps, and its clock arrives about 24 ps later (section 11.4).
