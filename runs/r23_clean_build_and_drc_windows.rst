@@ -114,10 +114,22 @@ Window 8,14 therefore holds the same shapes in both layouts, and release
 other windows as not reached). So every window of release 1.0 has been
 checked on its own shapes or on equal ones, 207 of them on its own GDS.
 
-5. What failed or was not run
+5. CI
+=====
+
+After the ``make signoff`` had ended, ``.ci/run`` ran on a clean clone of
+commit ``b5da8af`` (commit ``91d0424`` with the Makefile's mode for one part
+of ``make signoff`` alone), with an empty environment but for ``PATH`` and
+nothing else running on the machine. It passed all 28 steps in 941 s
+(``28 passed, 0 failed``), against 2,689 s under load in run r22. Release
+1.3's one step, its early sign-off, was among them. The commits after
+``b5da8af`` change documents only.
+
+6. What failed or was not run
 =============================
 
 Nothing failed. The DRC screening and draws ran beside the first 90
 minutes of the ``make signoff``, which stretched two of its sign-off parts
-(section 1). CI was run after this record's figures, and its time is given
-in the README and in the run table's notes.
+(section 1). ``make -n signoff-parts`` prints the same commands at commit
+``b5da8af`` as at ``91d0424``, but the ``make signoff`` of this run was on
+``91d0424`` and has not been run again at the later commit.

@@ -88,10 +88,10 @@ failing cases of the bench and four-state runs. On release 2.0 the flow
 checks must fail on its 184 register bits that load a tie cell and on
 nothing else, since that layout is their bad input for that check. For
 release 1.3, whose netlist and placement are release 1.2's, it runs only the
-early sign-off, on release 1.2's stitched layout (145 s alone). The run took
-2,689 s (28 steps) on a clean clone of commit `212221f`, beside a `make
-signoff` and DRC draws with a load of about 30 on 15 cores (run r22); run
-r20's 1,194 s for 27 steps was also measured beside other runs.
+early sign-off, on release 1.2's stitched layout (145 s alone). `.ci/run` passed
+its 28 steps in 941 s on a clean clone of commit `b5da8af` with nothing else
+running on the machine (run r23), against 2,689 s beside a `make signoff`
+and DRC draws (run r22).
 
 The main targets are listed in the following table. `build/` may be a link
 to a cache folder. Each stage reruns only when the content of its inputs
