@@ -29,8 +29,8 @@ endef
 overflow:
 	$(call run_overflow,$(RESULTS_DIR),$(OVERFLOW_SOURCE))
 
-# The grade's, release 2.1's, release 1.2's and release 1.3's levels, each
-# with its own source copy
+# The grade's, release 2.1's, release 1.2's, release 1.3's and release 3.0's
+# levels, each with its own source copy
 grade-overflow:
 	$(call run_overflow,$(GRADE_RESULTS),$(GRADE_SOURCE))
 
@@ -43,4 +43,7 @@ release-1.2-overflow:
 release-1.3-overflow:
 	$(call run_overflow,$(R13_RESULTS),$(R13_SOURCE))
 
-.PHONY: overflow grade-overflow release-2.1-overflow release-1.2-overflow release-1.3-overflow
+release-3.0-overflow:
+	$(call run_overflow,$(R30_RESULTS),$(R30_SOURCE))
+
+.PHONY: overflow grade-overflow release-2.1-overflow release-1.2-overflow release-1.3-overflow release-3.0-overflow
