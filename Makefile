@@ -182,16 +182,17 @@ release-1.0-checks: final
 
 # Every release from a clean build folder, with its sign-off, the project's
 # checks, its checksums and its global route overflow; SIGNOFF_ARGS=--record
-# renews runs/signoff.csv. The parts run in two lanes side by side, so that
-# at most two heavy jobs (a layout at TOOL_THREADS or a sign-off run) go at
-# once. Every sign-off run but release 1.0's holds its layout to release
-# 1.1's final one, so release 1.1 is built second and the other lane's runs
-# wait for it.
+# renews runs/signoff.csv. The parts run in three lanes side by side, so that
+# at most three heavy jobs (a layout at TOOL_THREADS or a sign-off run) go at
+# once, and the third, release 3.0's, is short. Every sign-off run but release
+# 1.0's holds its layout to release 1.1's final one, so release 1.1 is built
+# second and the other lanes' runs wait for it.
 SIGNOFF_LANE_1 := 1.0-build 1.1-build 1.0-signoff 1.0-checks 1.1-signoff 1.1-checks \
     grade-build grade-signoff grade-checks
 SIGNOFF_LANE_2 := 1.2-build 1.2-signoff 1.2-checks 1.3-build 1.3-signoff 1.3-checks \
     2.1-build 2.1-signoff 2.1-checks
-SIGNOFF_PARTS  := $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2)
+SIGNOFF_LANE_3 := 3.0-build 3.0-signoff 3.0-checks
+SIGNOFF_PARTS  := $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2) $(SIGNOFF_LANE_3)
 
 SIGNOFF_DIR   := build/signoff_parts
 SIGNOFF_TIMES := $(SIGNOFF_DIR)/times.log
@@ -222,6 +223,9 @@ part_1.3-checks    = $(PART_MAKE) release-1.3-netlist-compare release-1.3-checks
 part_2.1-build     = $(PART_MAKE) release-2.1-views
 part_2.1-signoff   = $(call SIGNOFF_RUN,$(R21_CONFIG))
 part_2.1-checks    = $(PART_MAKE) release-2.1-checks release-2.1-checksums release-2.1-overflow
+part_3.0-build     = $(PART_MAKE) release-3.0-views
+part_3.0-signoff   = $(call SIGNOFF_RUN,$(R30_CONFIG))
+part_3.0-checks    = $(PART_MAKE) release-3.0-checks release-3.0-checksums release-3.0-overflow
 
 # The order of the lanes. With SIGNOFF_PART_ALONE=1, a part's target runs
 # that part alone, in the build folder as it stands (after a failed part, for
@@ -246,6 +250,10 @@ signoff-1.3-checks:    signoff-1.3-signoff
 signoff-2.1-build:     signoff-1.3-checks
 signoff-2.1-signoff:   signoff-2.1-build
 signoff-2.1-checks:    signoff-2.1-signoff
+
+# Lane 3
+signoff-3.0-signoff:   signoff-3.0-build signoff-1.1-build
+signoff-3.0-checks:    signoff-3.0-signoff
 endif
 
 # Time since $(1), a shell variable of seconds since the epoch, as h:mm:ss
@@ -268,7 +276,7 @@ signoff:
 	rm -rf $(SIGNOFF_DIR) && mkdir -p $(SIGNOFF_DIR)
 	@date +%s > $(SIGNOFF_DIR)/start
 	@echo "$$(date -u '+%F %T UTC')  make signoff started" | tee $(SIGNOFF_TIMES)
-	$(MAKE) -j 2 -k signoff-parts || true
+	$(MAKE) -j 3 -k signoff-parts || true
 	@start=$$(cat $(SIGNOFF_DIR)/start); passed=$$(grep -c ' PASS after ' $(SIGNOFF_TIMES) || true); \
 	echo "$$(date -u '+%F %T UTC')  make signoff ended after $(call elapsed,$$start)," \
 	    "$$passed of $(words $(SIGNOFF_PARTS)) parts passed" | tee -a $(SIGNOFF_TIMES); \
@@ -383,7 +391,7 @@ eco-case: $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def
 .PHONY: eco-case
 
 clean:
-	rm -rf $(RESULTS_DIR) $(ECO_BUILD) $(GRADE_BUILD) $(R21_BUILD) $(R12_BUILD) $(R13_BUILD)
+	rm -rf $(RESULTS_DIR) $(ECO_BUILD) $(GRADE_BUILD) $(R21_BUILD) $(R12_BUILD) $(R13_BUILD) $(R30_BUILD)
 
 .PHONY: clean
 
@@ -460,4 +468,5 @@ include grade_1250/grade.mk
 include release_2_1/release.mk
 include release_1_2/release.mk
 include release_1_3/release.mk
+include release_3_0/release.mk
 include tools/overflow.mk

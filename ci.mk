@@ -11,7 +11,8 @@ CI_STEPS := function bench-sim bench-sim-case flow early layout layout-cases fou
     grade-function grade-bench-sim grade-flow grade-early grade-layout grade-four-state \
     r21-function r21-bench-sim r21-flow r21-early r21-layout r21-four-state \
     r12-function r12-bench-sim r12-flow r12-early r12-layout r12-four-state \
-    r13-early
+    r13-early \
+    r30-function r30-bench-sim r30-flow r30-early r30-layout
 
 ci:
 	@mkdir -p $(CI_DIR)
