@@ -74,9 +74,24 @@ release-3.0-scan-enable-case: release-3.0
 	$(call scan_enable_case,$(R30_RESULTS),$(R30_SOURCE),$(R30_BUILD)/scan_enable)
 
 # The layout check must fail on the derivative's floorplan and placement with
-# a planted fault for each of its checks.
+# a planted fault for each of its checks, and on its floorplan with buffers
+# added until the start is a point over the 54% ceiling. The planted faults
+# of the two utilization checks take cells out of a start at 54%, and the
+# derivative starts below that, so they are left out of its list, and the
+# start is held to its ceiling by the second case.
 release-3.0-layout-cases: r30-source
 	$(R30_MAKE) check-layout-cases
+	$(R30_MAKE) $(R30_RESULTS)/2_5_pdn.def $(R30_RESULTS)/3_5_place.def
+	cd $(R30_SOURCE) && FLOORPLAN_DEF=$(R30_RESULTS)/2_5_pdn.def FAULTY_DEF=$(R30_RESULTS)/faulty_start.def \
+	    openroad -no_init -no_splash -threads 1 -exit tests/cases/utilization_fault.tcl > $(abspath $(R30_BUILD))/layout_case.log 2>&1 \
+	    || { tail -5 $(abspath $(R30_BUILD))/layout_case.log; exit 1; }
+	cd $(R30_SOURCE) && FLOORPLAN_DEF=$(R30_RESULTS)/faulty_start.def PLACED_DEF=$(R30_RESULTS)/3_5_place.def \
+	    RELEASED_LEF=$(abspath views/$(DESIGN).lef) \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/check_layout.tcl > $(abspath $(R30_BUILD))/layout_case_check.log 2>&1 \
+	    && { echo "the layout check passed a start over its ceiling"; exit 1; } || true
+	@grep '^starting utilization  *FAIL' $(R30_BUILD)/layout_case_check.log \
+	    || { tail -5 $(R30_BUILD)/layout_case_check.log; exit 1; }
+	@echo "the layout check failed on the start over its ceiling, as it must"
 
 .PHONY: release-3.0-synth release-3.0-floorplan release-3.0-place release-3.0-cts release-3.0-route
 .PHONY: release-3.0 release-3.0-views release-3.0-checks release-3.0-scan-enable release-3.0-scan-enable-case
@@ -125,10 +140,18 @@ release-3.0-picture: release-3.0
 	    openroad -no_init -no_splash -threads 1 -exit $(R30_SOURCE)/flow/picture.tcl > $(R30_BUILD)/picture.log 2>&1 \
 	    || { tail -20 $(R30_BUILD)/picture.log; exit 1; }
 
+# Worst setup slack at SS of the SRAM, read, broadcast, stall, weight and
+# lane paths of the final layout
+release-3.0-path-classes: release-3.0
+	cd $(R30_SOURCE) && LAYOUT_DEF=$(R30_RESULTS)/6_final.def SPEF=$(R30_RESULTS)/6_final.spef \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/path_classes.tcl > $(R30_RESULTS)/logs/path_classes.log 2>&1 \
+	    || { tail -5 $(R30_RESULTS)/logs/path_classes.log; exit 1; }
+	@sed -n '/^class/,$$p' $(R30_RESULTS)/logs/path_classes.log
+
 release-3.0-power-split: r30-source
 	$(R30_MAKE) power-split POWER_SPLIT_FROM=$(abspath build/signoff/$(DESIGN)_256x128/power/instances.tsv)
 
-.PHONY: release-3.0-views-keep release-3.0-lef-compare release-3.0-picture release-3.0-power-split
+.PHONY: release-3.0-views-keep release-3.0-lef-compare release-3.0-picture release-3.0-path-classes release-3.0-power-split
 
 # ---- Continuous integration ---------------------------------------------------
 
@@ -162,3 +185,11 @@ release-3.0-checksums: release-3.0-views
 	cd $(R30_RESULTS) && sha256sum -c $(abspath $(R30_DIR))/release_3_0.sha256
 
 .PHONY: release-3.0-checksums
+
+# ---- Power estimate -----------------------------------------------------------
+
+# A trial layout of release 3.0 priced with the activity of its last sign-off
+release-3.0-power-estimate: release-3.0
+	$(R30_MAKE) power-estimate POWER_ESTIMATE_FROM=$(abspath build/signoff/$(DESIGN)_256x128/activity/activity.tcl)
+
+.PHONY: release-3.0-power-estimate

@@ -122,3 +122,24 @@ maunder_gemv_1250-2.1,stdcell_power_mw,26.5782
 maunder_gemv_1250-2.1,synth_cells,22840
 maunder_gemv_1250-2.1,timed_endpoints,34180
 maunder_gemv_1250-2.1,wire_length_um,208771
+maunder_gemv_256x128,bench_bubble_end_ns,1504.19
+maunder_gemv_256x128,bench_bubble_start_ns,422.038
+maunder_gemv_256x128,bench_cycles,2384
+maunder_gemv_256x128,bench_full_end_ns,2194.88
+maunder_gemv_256x128,bench_full_start_ns,295.003
+maunder_gemv_256x128,bench_nonzeros_per_cycle,63.53
+maunder_gemv_256x128,bench_stall_end_ns,1706.5
+maunder_gemv_256x128,bench_stall_start_ns,671.403
+maunder_gemv_256x128,cell_area_um2,3738.53
+maunder_gemv_256x128,core_area_um2,17852.4
+maunder_gemv_256x128,die_area_um2,19035.4
+maunder_gemv_256x128,excepted_endpoints,8
+maunder_gemv_256x128,exceptions,2
+maunder_gemv_256x128,hold_slack_ns,0.00491
+maunder_gemv_256x128,period_ns,0.941
+maunder_gemv_256x128,power_mw,62.4306
+maunder_gemv_256x128,setup_slack_ns,0.027877
+maunder_gemv_256x128,stdcell_power_mw,18.9894
+maunder_gemv_256x128,synth_cells,17935
+maunder_gemv_256x128,timed_endpoints,29207
+maunder_gemv_256x128,wire_length_um,173588
