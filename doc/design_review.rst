@@ -13,8 +13,9 @@ more (H1 to H4), and a reading of the plan of release 1.1, the metal-only
 change that gates ``scan_out``, added nine (E1 to E9). Each finding gives the failing case, its severity, the fix now in
 the specification or the reason for none, and the test or run that covers it.
 Testbench runs are named by their plusargs. The readings of the 1,250 MHz
-grade are given in section 6, those of release 2.1 in section 7, and the
-reading of release 1.2 in section 8.
+grade are given in section 6, those of release 2.1 in section 7, the
+reading of release 1.2 in section 8, that of release 1.3 in section 9 and
+that of the derivative on 256x128 SRAMs in section 10.
 
 2. First round
 ==============
@@ -565,3 +566,42 @@ following table.
      - moderate
      - CI gains only release 1.3's early sign-off, on the stitched layout that release 1.2's steps place.
      - The CI time given in the README
+
+10. Derivative on 256x128 SRAMs
+===============================
+
+The derivative, as the design specification gives it in section 16, was
+read by one reviewer before any work on it. The reading took the whole plan,
+the derivative's locked limits, the testbench's SRAM access check, the kit's
+views of both SRAMs, and release 1.2's sign-off power and placed layout, and
+recomputed the floorplan and the power figures. The findings are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - D1
+     - The vertical spine could not hold what the plan put in it. With the flow's 2 um halo round every SRAM, the 6.61 um gap between the pairs leaves 2.6 um of rows, one ``SDFHx1`` wide, at most 311 flip-flops over 84 um and nothing else. Release 1.2's placed spine holds 452 flip-flops and the 128-bit select, about 230 to 250 um2 of cells, and both sides of the gap are SRAMs.
+     - serious
+     - The gap is derived with the halos counted and widened to about 9.5 um from the channels. Each half's bank select sits in its channel, so 128 read wires a half cross an SRAM, and the broadcast copies and the rest of the sequencer may sit beyond the gap's ends.
+     - The derivation of section 16.5, the layout check with its halo rule, and run r24: the cells of the gap and channels, the path classes of the stall, broadcast and SRAM paths, the global route overflow and the picture
+   * - D2
+     - The derivative is not the specification's activation buffer. The specification defines it as eight 256x64 single-port SRAMs in two 8,192-byte halves, and four 256x128 SRAMs do not meet that definition, however well they meet every numeric target.
+     - moderate
+     - No target changes, and the static-drop load of each SRAM is the stricter 10 mW. The design specification, the release notes and the README say that the derivative departs from the specification's memory organisation on purpose and that releases 1.0 to 1.3 remain the block that the specification defines.
+     - Section 16.1, the release notes' section on release 3.0, and the README's status
+   * - D3
+     - The power goals disagreed, and the SRAM saving was overstated. Two read-half 256x128 at 1.44 mW, 0.08 mW of read-data switching and four times 0.129 mW of leakage give 3.48 mW, not 3.40 mW, so the saving is 3.40 mW. A total of at most 62.4 mW with 43.48 mW of SRAMs needs standard cells of at most 18.92 mW, while the standard-cell goal allowed 18.95 mW.
+     - minor
+     - The figures are corrected, and the total-power goal is replaced by a goal on ``macro_power_mw`` of at most 43.6 mW, so that standard-cell and SRAM power have one goal each and total power follows from them.
+     - The goals of release 3.0's sign-off configuration and section 16.4
+
+The plan was fixed before any work. The broadcast copies, which the plan
+first put at the gap's ends, were tried there in run r24 and left to global
+placement, which costs less power (section 16.6).

@@ -585,3 +585,52 @@ takes release 1.3's models rather than release 1.2's. The block's hold at FF
 is +4.7 ps at its own sign-off, less than release 1.2's +7.0 ps, so a top
 that times the block flat keeps the margin for the 4 to 6 ps that a block's
 hold was seen to lose in flat timing.
+
+13. Release 3.0, the derivative on 256x128 SRAMs
+================================================
+
+Release 3.0 replaces releases 1.1 to 1.3 in the 1.0625 GHz chip. Its
+activation buffer is four ``fakeram_256x128`` in place of eight
+``fakeram_256x64``, which the specification's activation buffer does not
+allow, so the chip takes it only where that departure is accepted (design
+specification, section 16.1). Its abstract ``views/maunder_gemv_256x128.lef``
+is byte-equal to release 1.1's, and the sign-off's frozen check holds its
+ports, pins, pin order, outline and M8, V8 and M9 layers to release 1.1's
+final layout. Its ports behave as release 1.3's, cycle for cycle. The views
+are built by ``make release-3.0-views`` into
+``build/release_3_0/maunder_gemv/views/`` and kept as
+``maunder_gemv_256x128*``, in the same five files as release 1.3's.
+
+The four SRAMs stand in one row across the middle of the block, and the
+chip's floorplan sees no change, since the block's grid, pins and outline
+are release 1.1's. Static drop is judged with each 256x128 at 10 mW, the
+same current as eight 256x64 at 5 mW drawn from four places. With the bump
+model of section 4 the drop is 1.10% (7.7 mV), against release 1.3's 1.17%.
+The SRAMs take 43.44 mW in the sign-off, 40 mW of it the fixed access
+power of the limits and 3.44 mW from the kit's typical view, 3.44 mW less
+than release 1.3. That figure is an estimate and an upper bound on the
+saving, since the kit's view gives the 256x128 the access energy of the
+256x64.
+
+The registers are clocked about 18 ps earlier at SS than in release 1.3
+(mean latency 268.2 against 285.9 ps in the sign-off). The port budgets
+count from the mean arrival and are met as before, and the timing models'
+arcs move with the tree, as the view check of each build gives in the
+following table.
+
+=================================== ================= =================
+Arc (largest or shortest of all     Release 1.3 (ps)  Release 3.0 (ps)
+ports)
+=================================== ================= =================
+Largest input setup, SS             152.8             187.9
+Largest input hold, SS              213.7             210.2
+Largest input hold, FF              126.7             118.9
+Longest clock to output, SS         542.3             534.4
+Longest clock to output, FF         305.0             305.3
+=================================== ================= =================
+
+The largest input setup is that of ``wgt_tvalid`` in both releases. The
+largest input hold is that of ``scan_en`` at SS and of an ``act_tdata`` bit
+at FF. A top that takes release 3.0 in place of release 1.3 takes its own
+models, as for any release. The block's hold at FF is +4.9 ps at its own
+sign-off.

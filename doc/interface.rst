@@ -475,3 +475,20 @@ Release 1.3 has release 1.2's RTL and netlist, so its ports behave as
 section 13 gives, cycle for cycle, with 29 weight beats under a full drain
 at K = 128. Only the clock's arrival at the registers and the timing models
 differ (integration notes, section 12).
+
+15. Release 3.0, the derivative on 256x128 SRAMs
+================================================
+
+Release 3.0 holds each bank of the activation buffer in one 256x128 SRAM in
+place of two 256x64 parts (design specification, section 16). Its RTL is
+release 1.3's with that change alone, so its ports behave as section 14
+gives, cycle for cycle: the workload run makes 63.53 nonzeros a cycle, and
+29 weight beats are accepted under a full drain at K = 128 (run r24).
+
+The buffer's word, bank and row mapping is that of section 5 and of the
+design specification, section 6. SRAM number ``2h + b`` holds half ``h`` and
+bank ``b``, and each access clocks that one SRAM with the whole 128-bit
+word, where release 1.3 clocks the two parts of the bank together. Bits
+63..0 of a word are bits 63..0 of the SRAM's word. The accesses, their
+edges and their order around a reset are those of release 1.3, one SRAM for
+each bank.

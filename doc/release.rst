@@ -846,3 +846,111 @@ The abstract has the same checksum as release 1.1's, 1.2's, 2.0's and 2.1's.
   reached all 208 windows with the sign-off's own draw, so every window has
   been checked on release 1.3's own shapes (run r23, section 3).
 * The chip's integration owner has not accepted the views.
+
+12. Release 3.0
+===============
+
+12.1 Release
+------------
+
+Release 3.0 is the first release of the derivative on four 256x128 SRAMs,
+the level ``maunder_gemv_256x128``. Each bank of the activation buffer is one
+``fakeram_256x128`` in place of two ``fakeram_256x64`` parts, with the same
+16 KB, function, ports and pipeline as release 1.3. It departs on purpose
+from the specification's activation buffer of eight 256x64 SRAMs and keeps
+every numeric target. Releases 1.0 to 1.3 remain the block that the
+specification defines, and release 3.0 is not offered as meeting that
+definition (design specification, section 16.1).
+
+It replaces releases 1.1 to 1.3 in the 1.0625 GHz chip without a change
+there: its ports, pins and their order, outline and M8, V8 and M9 layers are
+held to release 1.1's final layout by the sign-off's frozen check, and its
+abstract is byte-equal to release 1.1's. Its ports behave as release 1.3's
+(interface specification, section 15). It is built by ``make release-3.0``
+from a copy of release 1.3's sources with ``release_3_0/rtl.patch`` and
+``release_3_0/flow.patch``, from synthesis, and ``make release-3.0-checksums``
+holds a rebuild to the checksums of section 12.3.
+
+Release 3.0 is not signed off. Its development build gave SIGNOFF OPEN, with
+every check passing but the goal on standard-cell power, which it misses by
+0.039 mW and which stands in ``tb/pending`` (run r24, commit ``dc9e7d9``).
+
+12.2 Figures
+------------
+
+The main figures of release 3.0 are given in the following table beside
+those of release 1.3.
+
+==================================== ========================= ===============================
+Figure                               Release 1.3 (r21)         Release 3.0 (r24)
+==================================== ========================= ===============================
+Standard-cell power, full load       18.71 mW                  18.99 mW (goal 18.95 mW, missed)
+SRAM power, full load                46.88 mW                  43.44 mW (goal 43.6 mW), estimate
+Total power, full load               65.59 mW                  62.43 mW
+Cell area                            3,747.5 um2               3,738.5 um2 (goal 3,861.3 um2)
+Setup slack, func at SS              +31.3 ps                  +27.9 ps (goal +10 ps)
+Hold slack, func at FF               +4.7 ps                   +4.9 ps
+Setup slack, shift at SS             +6,537 ps                 +6,516 ps
+Port skew at SS                      9.9 ps                    14.0 ps
+Clock slew at TT                     39.6 ps                   42.1 ps (limit 60 ps)
+Synthesized cells                    18,081                    17,935
+Cells in the final layout            20,635                    20,559
+Starting utilization                 51.79% (at most 54%)      51.72%
+SLVT share                           5.8%                      5.2%
+Static IR drop                       1.17% (8.2 mV), estimate  1.10% (7.7 mV), each SRAM at
+                                                               10 mW, estimate
+Global route overflow                0                         4, on M6
+Throughput (nonzeros a cycle)        63.53                     63.53
+Coverage, mutants                    100%; 29/30, 20/20        100%; 29/30, 20/20
+==================================== ========================= ===============================
+
+Its stalled and bubble windows take 6.3% and 6.3% of the full-load figure
+(``make stall-power``).
+
+12.3 Views
+----------
+
+The views of release 3.0 and their SHA-256 are given in the following
+table. The files kept in ``views/`` under the names ``maunder_gemv_256x128*``
+equal these, and release 3.0's sign-off holds them equal to a rebuild. The
+top cell of every view is ``maunder_gemv``.
+
+=================================== ================== ====================================================================
+View                                Kept               SHA-256
+=================================== ================== ====================================================================
+``maunder_gemv.gds``                build only         ``9946751d7c43d212e5d80b94641e2e676a7b801ff8b208d3fe4a1b322052e21f``
+``maunder_gemv.lef``                as ``_256x128``    ``6432bdeb5ff1ac2b9e2bf155d78b55daba4c90a422593b407cad708da05b6624``
+``maunder_gemv_SS.lib``             as ``_256x128``    ``3354cdad9032a331a34ed9a78aaad045549fe000a42d52f7c0ddaa609814bb68``
+``maunder_gemv_FF.lib``             as ``_256x128``    ``a2f5db229a030b0642478cd8282eceded49c328198696819a9cc9dd00e67c262``
+``maunder_gemv.v``                  build only         ``3f8b4a9cc1f2b6c146212fe2651f3dd341b08608f213e678ca390511bdff1237``
+``maunder_gemv.spef``               build only         ``fe60ae7928b3536ba429f7a12738647e5a38a846665cb4e413c39285419fdb24``
+``maunder_gemv_func.sdc``           as ``_256x128``    ``732a5643fb2dabbbff514c8905477e60ca3e248bedaf26a4f76ea0d44d97d02c``
+``maunder_gemv_shift.sdc``          as ``_256x128``    ``fbc15872528833679673a4a7d21a4f2847df4857f4735ee82b7b09de2a780f95``
+=================================== ================== ====================================================================
+
+The abstract has the same checksum as release 1.1's, 1.2's, 1.3's, 2.0's
+and 2.1's.
+
+12.4 Known limitations
+----------------------
+
+* Standard-cell power is 18.989 mW against the goal of 18.95 mW, 0.28 mW
+  above release 1.3. With one row of SRAMs the read-data register and the
+  broadcast copies stand between SRAMs, and the buses to the lanes' operand
+  registers take more repair buffers and longer wires. Two further
+  placements of the read path cost 0.31 and 0.39 mW more (run r24, section
+  4). The miss stands in ``tb/pending``, so the sign-off is OPEN.
+* The first global route leaves an overflow of 4 on M6 beside the SRAMs'
+  read pins. Detailed routing ends with no violation and the sign-off's
+  routing check passes.
+* The SRAM figures, the 3.44 mW saving included, rest on the kit's typical
+  view, which gives the 256x128 the access energy of the 256x64. A memory
+  compiler's 256x128 takes more, so the saving is an upper bound.
+* One mutant survives the locked testbench, as in releases 1.2 and 1.3, and
+  the project's extra bench catches it in its held run. A release run counts
+  29 of 30 against a bar of 26.
+* The sign-off's comparison of the final netlist with the RTL, with
+  ``scan_en`` held at 0, notes 728 of its 17,286 compare points as resting
+  on random cycles, bits of the lanes' arithmetic registers (run r24).
+* DRC covers 42 of the die's 208 windows in each run (section 12.5).
+* The chip's integration owner has not accepted the views.

@@ -1495,3 +1495,235 @@ of standard cells on the full-load window, 1.03 mW (5.2%) below release
 1.2, in 3,747.5 um2 of cells, with +31.3 ps of setup at SS and +4.7 ps of
 hold at FF. Its stalled and bubble windows take 6.3% of the full-load
 figure (``make stall-power``), and its SLVT share is 5.8%.
+
+16. Derivative on 256x128 SRAMs (release 3.0)
+=============================================
+
+16.1 Release
+------------
+
+The kit has a second SRAM of the same family, ``fakeram_256x128``: 256 words
+of 128 bits in 16.72 by 84 um, the footprint of two ``fakeram_256x64``
+stacked. Its typical view has the same timing tables, the same energy a
+clock edge and the same leakage as the 256x64. A bank of the activation
+buffer is one 128-bit word row, which release 1.3 holds in two 256x64 parts
+that are always clocked together. The derivative holds each bank in one
+256x128, so the buffer has four SRAMs and four SRAM clock gates in place of
+eight, with the same 16 KB, function, ports and pipeline.
+
+The derivative is release 1.3 with that change, hardened as the level
+``maunder_gemv_256x128``, and its first release is 3.0. It is a drop-in
+replacement of releases 1.1 to 1.3 on the chip. It departs on purpose from
+the specification's activation buffer, which is eight 256x64 SRAMs in two
+8,192-byte halves, and it keeps every numeric target. Releases 1.0 to 1.3
+remain the block that the specification defines, and nothing about the
+derivative is offered as meeting that definition.
+
+16.2 Targets
+------------
+
+The targets of release 3.0 are given in the following table. Every other
+target is that of section 2, with the starting utilization and spare cells
+of section 14.2.
+
+=================================== ============================================ ==========================
+Target                              Bar                                          Release 1.3 (run r21)
+=================================== ============================================ ==========================
+Function                            release 1.3's at the ports and at every      the locked bench and model
+                                    bank's SRAM pins
+Static IR drop                      at most 3% a rail, each 256x128 at 10 mW     1.17%, each 256x64 at 5 mW
+Standard-cell power at full load    at most 18.95 mW                             18.71 mW
+Cell area                           at most 3,861.3 um2                          3,747.5 um2
+Setup at SS in ``func``             at least +10 ps                              +31.3 ps
+SRAM power (``macro_power_mw``)     at most 43.6 mW, an estimate                 46.88 mW
+Footprint                           release 1.1's final layout, frozen, and an   the same
+                                    abstract byte-equal to release 1.1's
+=================================== ============================================ ==========================
+
+Each 256x128 is taken at 10 mW for static drop, the specification's 5 mW
+for each 64 bits of an access, so the grid carries the same current as in
+release 1.3, drawn from four places instead of eight. Standard-cell power and
+SRAM power have one goal each, and total power follows from the two (at most
+62.55 mW, against release 1.3's 65.59 mW).
+
+16.3 Activation buffer
+----------------------
+
+SRAM number ``2h + b`` holds half ``h`` and bank ``b``, in the scopes
+``half[h]`` and ``bank[b]`` of the activation buffer. Word ``w`` of a half
+lies in bank ``w mod 2`` at row ``w/2``, and the 128-bit word is the
+macro's word, bits 63..0 of the word in bits 63..0 of the macro. The
+accesses are those of section 6.2, with one macro clocked for each bank in
+place of two. The wrapper ``sram_256x128`` holds the macro and its clock
+gate, as ``sram_256x64`` does in release 1.3, and the word, bank and row
+mapping, the read-data register, the bank and half select and the write path
+are release 1.3's.
+
+The project's model of the macro (``tb/fakeram_256x128.sv``) follows the
+rules of section 6.3: a write replaces the word, and the output is unknown
+when the macro is clocked without chip enable. It records each clock edge in
+the testbench's access record as two 64-bit parts of its bank, numbers
+``4h + 2b`` for bits 63..0 and ``4h + 2b + 1`` for bits 127..64, so that the
+locked testbench checks every write and read of the derivative as it does
+release 1.3's. A copy of the model that swaps the two parts
+(``tests/cases/fakeram_256x128_swapped.patch``) makes the bench fail its
+SRAM check on every write (``make release-3.0-checks``).
+
+16.4 Where the power goes
+-------------------------
+
+The sign-off counts for each SRAM the power of its typical view on the
+workload's activity, plus the fixed access power that the limits give it for
+static drop. Release 1.3's sign-off gives 46.88 mW of SRAM power: 40.00 mW
+of fixed share and 6.88 mW from the kit's view. In the full-load window only
+the read half is clocked. Its four macros take 1.44 mW each of clock-pin
+energy, since each bank is read every other cycle, and 0.003 to 0.035 mW on
+their pins, and all eight take 0.129 mW of leakage.
+
+With 256x128 banks the read half is two macros, each read every other
+cycle. The kit's view then gives about 2 x 1.44 + 0.08 + 4 x 0.129 =
+3.48 mW, 3.40 mW less than release 1.3, with the same 40 mW of fixed share.
+Release 3.0's sign-off gives 43.44 mW, of which 3.44 mW is the kit's view:
+1.442 mW of clock-pin energy and about 0.02 mW on the pins of each of the two
+macros read, and 0.129 mW of leakage for each of the four (run r24). The
+view's access energy does not grow with the word, which a memory compiler's
+256x128 would, so the saving is an estimate and an upper bound.
+
+Standard-cell power was expected to change little: four clock gates fewer,
+556 SRAM input pins against 600, and other wire lengths between the SRAMs
+and the spine. Release 3.0's sign-off gives the standard cells by class in
+the following table, beside release 1.3's (runs r21 and r24, ``make
+power-split``).
+
+=================================== ============== ==============
+Class                               Release 1.3    Release 3.0
+                                    (mW)           (mW)
+=================================== ============== ==============
+flip-flops                          9.63           9.71
+combinational logic                 4.54           4.61
+clock buffers and inverters         2.32           2.32
+other buffers and inverters         2.10           2.24
+clock gates                         0.13           0.11
+standard cells                      18.71          18.99
+=================================== ============== ==============
+
+Most of the 0.28 mW lies on the read path. Repair buffers take 0.17 mW
+more, about half of it on the broadcast's nets to the operand registers of
+lanes 3 and 7 (137 buffers against 25), and the read-data register's output
+nets take 0.05 mW more. With one row of SRAMs, the half select, the
+read-data register and the broadcast copies stand between SRAMs that the
+buses cross on M5 to M7 only, where release 1.3 had a spine across the whole
+band next to the lanes' operand registers.
+
+16.5 Floorplan
+--------------
+
+The four SRAMs form one row across the middle of the die, 84 um tall, in
+the x positions of release 1.3's rows. Each half is a pair: bank 0 mirrored
+(MY, pins east) faces bank 1 (R0, pins west) across a pin channel. Half 0
+is west and half 1 east. The spine that release 1.3 has between its rows has
+no place in a single row, so its contents move to a vertical spine in the
+gap between the two halves, and the stall and the read data still start at
+the centre of the block.
+
+The widths are derived with the flow's 2 um halo on each side of every
+SRAM, in which no cell is placed. Release 1.2's placed spine holds 452
+flip-flops (128 read-data, 256 broadcast, 68 sequencer) and the 128-bit
+select, about 230 to 250 um2 of cells. Release 1.3's 6.48 um gap between
+pairs would leave 2.48 um of rows, one ``SDFHx1`` (1.35 um) wide, so the gap
+is widened to 9.5 um, which leaves 5.5 um of rows, about 460 um2 over 84 um,
+or 285 um2 of cells at the placement density of 62%. The width comes from
+the channels, which keep the same band of 93.4 um and the side columns
+theirs. Each channel carries the 267 pins of each of its two SRAMs over
+84 um, the density along the edge of release 1.3's channels (280 pins over
+42 um), and holds the pins' escapes, the SRAM clock gates, the input hold
+cells and its half's bank select, so that 128 read wires a half, not 256,
+cross an SRAM. The SRAMs' obstructions cover M1 to M4, so a bus crosses an
+SRAM east to west on M6 alone.
+
+The band is centred as in release 1.3, raised by the keep-out's share of
+the core's width, and snapped to the 2.16 um row and track grid, so that it
+spans y 34.56 to 118.56 um. The south lane tiles grow from 28.08 to
+34.56 um in height, and the north ones from 34.68 to 38.04 um. The main sizes are given in
+the following table, in um from the die's south-west corner.
+
+============================== ==============================================
+Item                           Size or place
+============================== ==============================================
+Die                            121.554 x 156.600
+SRAM                           16.72 x 84.0
+SRAM band                      x 14.256 to 107.440, y 34.56 to 118.56
+Half 0, bank 0 (MY)            x 14.256 to 30.976
+Channel of half 0              x 30.976 to 39.312 (8.34, 4.34 of rows)
+Half 0, bank 1 (R0)            x 39.312 to 56.032
+Spine gap                      x 56.032 to 65.664 (9.63, 5.63 of rows)
+Half 1, bank 0 (MY)            x 65.664 to 82.384
+Channel of half 1              x 82.384 to 90.720 (8.34, 4.34 of rows)
+Half 1, bank 1 (R0)            x 90.720 to 107.440
+West column                    x 0 to 14.256
+East column                    x 107.440 to 121.554
+South lane tiles               y 0 to 34.56
+North lane tiles               y 118.56 to 156.60, less the keep-out
+Keep-out                       x 96.55 to 121.55, y 131.60 to 156.60
+============================== ==============================================
+
+The macros sit on a 0.432 um grid in x, so the channels come out 8.34 um and
+the gap 9.63 um against the settings' 8.5 and 9.5 um. Pins, the keep-out and
+the M8 and M9 grid are release 1.1's. M5 straps over each SRAM reach its M4
+supply pins along the whole 84 um. The spare cells keep their 20 clusters,
+with the spine's three along the gap. The four SRAM clock gates hang on the
+root buffer of the clock tree, as in release 1.3.
+
+16.6 Flow
+---------
+
+Release 3.0 is built from a copy of release 1.3's sources with an RTL patch
+(the wrapper and the activation buffer's instances) and a flow patch
+(``release_3_0/``), from synthesis, in its own build folder. Every script
+and constraint that named ``fakeram_256x64`` or counted eight SRAMs takes the
+derivative's cell or finds the SRAMs by query: the SRAM derate of the
+constraints, the macro placement, the flow and layout checks with four SRAMs,
+their orientation and places, the spare clusters, the GDS merge and the
+project's simulations. The clock tree, the repairs priced by power, the
+``HB4`` port cells, the hold repair of the missing ends and the recovery
+stage are release 1.3's.
+
+The path classes of the final layout, read at SS on the flow's extraction
+(``make release-3.0-path-classes``), are given in the following table,
+beside release 1.3's read by the same script (run r24). The SRAM paths rest
+on the typical-only view and are estimates.
+
+================================ ============== ==============
+Class                            Release 1.3    Release 3.0
+                                 (ps)           (ps)
+================================ ============== ==============
+SRAM inputs                      +201.5         +196.9
+SRAM outputs to read data        +462.3         +459.8
+read data to broadcast           +632.2         +608.0
+broadcast to lane operands       +575.9         +570.2
+stall register to its loads      +148.3         +171.2
+weight head to lane segments     +219.0         +261.7
+lane stages                      +24.9          +18.9
+================================ ============== ==============
+
+Three placements of the read path were tried against the power goal (run
+r24), each priced by the project's estimate with the activity of the first
+sign-off (``make release-3.0-power-estimate``, 19.23 mW on the first
+layout). Held at the gap's ends, as the plan first had them, the broadcast
+copies took 166 more repair buffers and 120 more clock buffers, for 0.39 mW
+more. With the half select moved beside the read-data register in the gap,
+the flip-flops took 0.27 mW more and setup fell to +9.8 ps on the flow's
+extraction, for 0.31 mW more in all. The flow therefore leaves
+the read path to global placement, which puts each half's bank select in its
+channel and the read-data register in the gap.
+
+16.7 Status
+-----------
+
+The development build of release 3.0 gave every check of its sign-off but
+one goal (run r24): setup +27.9 ps at SS, hold +4.9 ps at FF, IR drop
+1.10% (7.7 mV), 3,738.5 um2 of cells, 43.44 mW of SRAM power and 62.43 mW
+in all. Its standard cells take 18.99 mW against the goal of 18.95 mW, and
+the miss stands in ``tb/pending`` with its cause (section 16.4). Its stalled
+and bubble windows take 6.3% of the full-load figure, its SLVT share is
+5.2%, and its abstract equals release 1.1's.

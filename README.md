@@ -7,11 +7,25 @@ accelerator. It multiplies a 2:4-sparse INT4 weight matrix, streamed in on a
 lanes take 64 nonzeros a cycle. The block is a flat ASAP7 hard macro,
 `maunder_gemv`, built in two grades: 941 ps (1.0625 GHz, releases 1.0, 1.1,
 1.2 and 1.3) and 800 ps (1.25 GHz, releases 2.0 and 2.1), both at SS 0.63 V
-100 C.
+100 C. A derivative at 941 ps, `maunder_gemv_256x128` (release 3.0), holds
+the vector in four 256x128 SRAMs, which departs on purpose from the
+specification's eight 256x64 SRAMs; releases 1.0 to 1.3 remain the block
+that the specification defines.
 
 <img src="doc/layout_1_3.png" alt="Routed layout of maunder_gemv, release 1.3" width="240">
 
 ## Status
+
+Release 3.0, level `maunder_gemv_256x128`, is release 1.3 with each bank of
+the activation buffer in one `fakeram_256x128`, in a floorplan with one row
+of four SRAMs and the spine in the gap between the halves (design
+specification, section 16). It is a drop-in replacement of releases 1.1 to
+1.3, with an abstract byte-equal to release 1.1's. **It is not signed off.**
+Its development build gave SIGNOFF OPEN (run r24, commit `dc9e7d9`): every
+check passed but the goal on standard-cell power, 18.989 mW against
+18.95 mW, 0.28 mW above release 1.3, which stands in `tb/pending` after three
+placements of the read path. Its SRAMs take 43.44 mW against release 1.3's
+46.88 mW, an estimate on the kit's typical view.
 
 Release 1.3, level `maunder_gemv-1.3`, is release 1.2's netlist and
 placement laid out again with a planned clock tree and fewer delay cells:
@@ -39,30 +53,33 @@ run r14 (release notes, section 8). Both are drop-in replacements of release
 build with the checksums of their release notes.
 
 The bars of each grade and the figures of its current release, release 1.3
-(run r21) and release 2.1 (run r16), are given in the following table. The
+(run r21) and release 2.1 (run r16), and of the derivative's release 3.0
+(run r24), which takes the 941 ps grade's bars with each SRAM at 10 mW for
+static drop, are given in the following table. The
 release notes give the figures of releases 1.0, 1.1, 1.2 and 2.0 in sections
 7.2, 3, 10.2 and 8.2.
 
-| Target | Bar, 941 ps grade | Release 1.3 (r21) | Bar, 1,250 MHz grade | Release 2.1 (r16) | Measured by |
-|---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 941 ps | +31.3 ps (func), +6,537 ps (shift) | 800 ps | +2.3 ps (func), +6,645 ps (shift) | `signoff` slack |
-| Hold at FF | no negative slack | +4.7 ps | no negative slack | +7.6 ps | `signoff` slack |
-| Uncertainty, OCV | 28 / 8 ps, 5% | in both SDCs | 28 / 8 ps, 5% | in both SDCs | `signoff` sdc |
-| Port delays | wgt 375, act/res 470, rst_n 420 ps | met, port skew 9.9 ps | unchanged | met, port skew 10.3 ps | `signoff` sdc, slack, clocks |
-| Starting utilization | 54% | 51.79%, release 1.2's placement | at most 60% in 1.1's outline | 55.21% | `make check-layout` |
-| SLVT share | at most 35% of cells | 5.8% | at most 35% | 8.9% | `make vt-share` |
-| Static IR drop | at most 3% a rail, SRAM at 5 mW | 1.17% (8.2 mV), estimate | at most 3%, SRAM at 5.9 mW | 1.73% (12.1 mV), estimate | `signoff` ir |
-| Stalled standard-cell power | at most 18% of full load | 6.3% stalled, 6.3% bubble | at most 18% | 12.3% stalled, 12.3% bubble | `make stall-power` |
-| Throughput | at least 60 nonzeros a cycle | 63.53 | at least 60 | 63.50 | testbench `+test=workload` |
-| Keep-out | 25 x 25 um north-east | empty and blocked | unchanged | empty and blocked | `make check-layout` |
-| Routing layers | signals M1 to M7, grid to M9 | signals M2 to M7 | unchanged | signals M2 to M7 | `signoff` routing |
-| Size | at most 40,000 cells | 18,081 synthesized, 20,635 in the final layout with 240 spare cells | at most 40,000 | 22,840 synthesized, 30,010 in the final layout with 240 spare cells | `signoff` size |
-| Outline | die at most 19,036 um2 | 19,035 um2, frozen check passed | 19,034 to 19,036 um2, pins as 1.1 | 19,035 um2, frozen check passed | `signoff` goals, frozen |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 29 of 30 (30 of 30 with the extra bench), 20 of 20 | same | 100%; 28 of 30 (30 of 30 with the extra bench), 20 of 20 | `signoff` coverage, mutants |
-| `scan_out` in functional mode | 0 while `scan_en` is 0 | proved equal to the RTL's 0 | same | proved equal to the RTL's 0 | `signoff` equiv, rtl |
-| Standard-cell power at full load | release 1.3 at most 18.95 mW | 18.71 mW | release 2.1 at most 28.8 mW | 26.58 mW | `signoff` goals |
-| Cell area | release 1.3 at most 3,861.3 um2 | 3,747.5 um2 | release 2.1 at most 5,350 um2 | 4,785 um2 | `signoff` goals |
-| Timing models | no arc shorter than the block | 0 failures, between points too | same, between points too | worst margin 0.00 ps, between points too | `make model-compare` |
+| Target | Bar, 941 ps grade | Release 1.3 (r21) | Release 3.0 (r24) | Bar, 1,250 MHz grade | Release 2.1 (r16) | Measured by |
+|---|---|---| --- |---|---|---|
+| Core clock, setup at SS 0.63 V 100 C | 941 ps | +31.3 ps (func), +6,537 ps (shift) | +27.9 ps (func), +6,516 ps (shift) | 800 ps | +2.3 ps (func), +6,645 ps (shift) | `signoff` slack |
+| Hold at FF | no negative slack | +4.7 ps | +4.9 ps | no negative slack | +7.6 ps | `signoff` slack |
+| Uncertainty, OCV | 28 / 8 ps, 5% | in both SDCs | in both SDCs | 28 / 8 ps, 5% | in both SDCs | `signoff` sdc |
+| Port delays | wgt 375, act/res 470, rst_n 420 ps | met, port skew 9.9 ps | met, port skew 14.0 ps | unchanged | met, port skew 10.3 ps | `signoff` sdc, slack, clocks |
+| Starting utilization | 54% | 51.79%, release 1.2's placement | 51.72% | at most 60% in 1.1's outline | 55.21% | `make check-layout` |
+| SLVT share | at most 35% of cells | 5.8% | 5.2% | at most 35% | 8.9% | `make vt-share` |
+| Static IR drop | at most 3% a rail, SRAM at 5 mW | 1.17% (8.2 mV), estimate | 1.10% (7.7 mV), each 256x128 at 10 mW, estimate | at most 3%, SRAM at 5.9 mW | 1.73% (12.1 mV), estimate | `signoff` ir |
+| Stalled standard-cell power | at most 18% of full load | 6.3% stalled, 6.3% bubble | 6.3% stalled, 6.3% bubble | at most 18% | 12.3% stalled, 12.3% bubble | `make stall-power` |
+| Throughput | at least 60 nonzeros a cycle | 63.53 | 63.53 | at least 60 | 63.50 | testbench `+test=workload` |
+| Keep-out | 25 x 25 um north-east | empty and blocked | empty and blocked | unchanged | empty and blocked | `make check-layout` |
+| Routing layers | signals M1 to M7, grid to M9 | signals M2 to M7 | signals M2 to M7 | unchanged | signals M2 to M7 | `signoff` routing |
+| Size | at most 40,000 cells | 18,081 synthesized, 20,635 in the final layout with 240 spare cells | 17,935 synthesized, 20,559 in the final layout with 240 spare cells | at most 40,000 | 22,840 synthesized, 30,010 in the final layout with 240 spare cells | `signoff` size |
+| Outline | die at most 19,036 um2 | 19,035 um2, frozen check passed | 19,035 um2, frozen check passed | 19,034 to 19,036 um2, pins as 1.1 | 19,035 um2, frozen check passed | `signoff` goals, frozen |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%; 29 of 30 (30 of 30 with the extra bench), 20 of 20 | 100%; 29 of 30 (30 of 30 with the extra bench), 20 of 20 | same | 100%; 28 of 30 (30 of 30 with the extra bench), 20 of 20 | `signoff` coverage, mutants |
+| `scan_out` in functional mode | 0 while `scan_en` is 0 | proved equal to the RTL's 0 | proved equal to the RTL's 0 | same | proved equal to the RTL's 0 | `signoff` equiv, rtl |
+| Standard-cell power at full load | release 1.3 at most 18.95 mW | 18.71 mW | 18.99 mW, **missed**, in `tb/pending` | release 2.1 at most 28.8 mW | 26.58 mW | `signoff` goals |
+| Cell area | release 1.3 at most 3,861.3 um2 | 3,747.5 um2 | 3,738.5 um2 | release 2.1 at most 5,350 um2 | 4,785 um2 | `signoff` goals |
+| SRAM power at full load | release 3.0 at most 43.6 mW, estimate | 46.88 mW | 43.44 mW | none | not a goal | `signoff` goals |
+| Timing models | no arc shorter than the block | 0 failures, between points too | 0 failures, between points too | same, between points too | worst margin 0.00 ps, between points too | `make model-compare` |
 
 ## Build and test
 
@@ -88,7 +105,12 @@ failing cases of the bench and four-state runs. On release 2.0 the flow
 checks must fail on its 184 register bits that load a tie cell and on
 nothing else, since that layout is their bad input for that check. For
 release 1.3, whose netlist and placement are release 1.2's, it runs only the
-early sign-off, on release 1.2's stitched layout (145 s alone). `.ci/run` passed
+early sign-off, on release 1.2's stitched layout (145 s alone). For release
+3.0 it runs `signoff` on the sources, testbench, coverage and mutants, the
+twelve runs in the team's simulator and the bench on a bad SRAM model, the
+flow through global placement with its checks and proof, the early
+sign-off, and the layout check with its planted faults and a start over its
+ceiling (about 5 minutes alone). `.ci/run` passed
 its 28 steps in 941 s on a clean clone of commit `b5da8af` with nothing else
 running on the machine (run r23), against 2,689 s beside a `make signoff`
 and DRC draws (run r22).
@@ -117,7 +139,9 @@ changes.
 | `make power-split`, `grade-power-split`, `release-2.1-power-split`, `release-1.2-power-split` | standard-cell power of the last sign-off by cell class and by unit |
 | `make power-estimate`, `release-1.3-power-estimate` | standard-cell power of a layout on the flow's extraction, priced with the activity of a sign-off (release 1.2's for release 1.3), for trials without a sign-off of their own |
 | `make overflow`, `grade-overflow`, `release-2.1-overflow`, `release-1.2-overflow` | the global route's overflow of a level's layout, read in the router |
-| `make signoff`, `release-1.0-checks` | every release from a clean build folder with its sign-off, views and the project's checks, the checksums of releases 1.0, 1.2, 1.3, 2.0 and 2.1, the comparison of release 1.3's netlist and placement with release 1.2's, and the global route overflow of each layout but release 1.1's, whose global route is release 1.0's, in two lanes side by side (releases 1.0, 1.1 and the 1,250 MHz grade; releases 1.2, 1.3 and 2.1), with each part's outcome and time in `build/signoff_parts/times.log` and its output beside it; and release 1.0's checks alone, on its placed and routed layout |
+| `make release-3.0`, `release-3.0-place`, `release-3.0-views`, `release-3.0-checks`, `release-3.0-layout-cases` | release 3.0, the derivative on 256x128 SRAMs, from a copy of release 1.3's sources with `release_3_0/`'s RTL and flow patches, in `build/release_3_0/`, its views, the project's checks on it (the bench on an SRAM model with its two parts swapped, which must fail, included), and the layout check's planted faults and a start over its ceiling |
+| `make release-3.0-views-keep`, `release-3.0-lef-compare`, `release-3.0-picture`, `release-3.0-checksums`, `release-3.0-power-split`, `release-3.0-overflow`, `release-3.0-path-classes`, `release-3.0-power-estimate` | its kept views as `maunder_gemv_256x128*`, its abstract against release 1.1's, its picture `doc/layout_3_0.png`, a rebuild against `release_3_0/release_3_0.sha256`, its power by class and unit, its global route overflow, the worst setup slack of its SRAM, read, broadcast, stall, weight and lane paths, and its power on the flow's extraction |
+| `make signoff`, `release-1.0-checks` | every release from a clean build folder with its sign-off, views and the project's checks, the checksums of releases 1.0, 1.2, 1.3, 2.0, 2.1 and 3.0, the comparison of release 1.3's netlist and placement with release 1.2's, and the global route overflow of each layout but release 1.1's, whose global route is release 1.0's, in three lanes side by side (releases 1.0, 1.1 and the 1,250 MHz grade; releases 1.2, 1.3 and 2.1; release 3.0), with each part's outcome and time in `build/signoff_parts/times.log` and its output beside it; and release 1.0's checks alone, on its placed and routed layout |
 | `make signoff-PART SIGNOFF_PART_ALONE=1` | one part of `make signoff` (`1.3-checks`, for instance; the parts are listed in the Makefile) alone, in the build folder as it stands, without the parts before it, with its outcome and time added to `build/signoff_parts/times.log` |
 
 ## Documents and folders
@@ -126,7 +150,7 @@ changes.
 - [Interface specification](doc/interface.rst): ports, formats and every outcome at the ports.
 - [Integration notes](doc/integration.rst): views, pins, supply and rules for the neighbours.
 - [Design review](doc/design_review.rst): findings on the plan and what covers them.
-- [Release notes](doc/release.rst): releases 1.0, 1.1, 1.2, 1.3, 2.0 and 2.1, their views, checksums and limitations.
+- [Release notes](doc/release.rst): releases 1.0, 1.1, 1.2, 1.3, 2.0, 2.1 and 3.0, their views, checksums and limitations.
 - [Runs](runs/runs.rst): the table of runs and a record of each decisive one.
 
 The folders of the repository are listed in the following table.
@@ -148,12 +172,16 @@ The folders of the repository are listed in the following table.
 | `release_2_1/` | release 2.1: make include, the RTL patch on the grade's sources, checksums |
 | `release_1_2/` | release 1.2: make include, the RTL and flow patches on release 1.1's sources, checksums |
 | `release_1_3/` | release 1.3: make include, the flow patch on release 1.2's sources, checksums |
-| `views/` | abstract, timing models and constraints of release 1.1, of release 1.2 as `maunder_gemv_1_2*`, of release 1.3 as `maunder_gemv_1_3*`, of the grade as `maunder_gemv_1250*` and of release 2.1 as `maunder_gemv_1250_2_1*`, as handed off |
+| `release_3_0/` | release 3.0: make include, the RTL and flow patches on release 1.3's sources, checksums |
+| `views/` | abstract, timing models and constraints of release 1.1, of release 1.2 as `maunder_gemv_1_2*`, of release 1.3 as `maunder_gemv_1_3*`, of release 3.0 as `maunder_gemv_256x128*`, of the grade as `maunder_gemv_1250*` and of release 2.1 as `maunder_gemv_1250_2_1*`, as handed off |
 | `runs/` | run table and records |
 
 ## Open items
 
 Each item is detailed in the release notes, in the section given.
+
+- Release 3.0 misses its goal on standard-cell power, 18.989 mW against 18.95 mW, so it is not signed off (section 12.4).
+- Release 3.0's first global route leaves an overflow of 4 on M6, which detailed routing clears (section 12.4).
 
 - The chip's integration owner has not accepted the views (sections 6, 8.4, 9.4, 10.4 and 11.4).
 - Every SRAM figure is an estimate, since the kit's SRAM has a typical view only (section 5).
