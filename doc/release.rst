@@ -874,6 +874,10 @@ holds a rebuild to the checksums of section 12.3.
 Release 3.0 is not signed off. Its development build gave SIGNOFF OPEN, with
 every check passing but the goal on standard-cell power, which it misses by
 0.039 mW and which stands in ``tb/pending`` (run r24, commit ``dc9e7d9``).
+``make signoff`` on a clean clone of that commit built all seven levels in
+2 h 38 min, with SIGNOFF PASS on the six earlier ones and the same SIGNOFF
+OPEN on release 3.0, every project check passing and every release's
+checksums held, release 3.0's included (run r25).
 
 12.2 Figures
 ------------

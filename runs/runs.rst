@@ -13,7 +13,7 @@ without fill and taps, spares included, and the spare cells are also counted
 apart. Rows r16 and r17 give release 2.1's layout, row r15 release 2.0's,
 row r18 a trial of release 2.1's clock tree that is not released (its DRC
 was not run), rows r19 and r20 release 1.2's, rows r21 to r23 release 1.3's,
-and row r24 release 3.0's, the derivative on 256x128 SRAMs.
+and rows r24 and r25 release 3.0's, the derivative on 256x128 SRAMs.
 
 The overflow of rows r15 on is the total of the router's final congestion
 report, read by ``make overflow`` (the tools' layer, tools/README.rst, names
@@ -67,4 +67,5 @@ r21  release 1.3, clock tree, hold  sign-off, PASS  +31.3     0         +4.7    
 r22  clean build, six levels        sign-off, PASS  +31.3     0         +4.7       0         0    3,748       20,635  240
 r23  six levels uninterrupted, DRC  sign-off, PASS  +31.3     0         +4.7       0         0    3,748       20,635  240
 r24  release 3.0, 256x128 SRAMs     sign-off, OPEN  +27.9     0         +4.9       4         0    3,739       20,559  240
+r25  clean build, seven levels      sign-off, OPEN  +27.9     0         +4.9       4         0    3,739       20,559  240
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========  ======  ======

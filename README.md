@@ -21,7 +21,10 @@ the activation buffer in one `fakeram_256x128`, in a floorplan with one row
 of four SRAMs and the spine in the gap between the halves (design
 specification, section 16). It is a drop-in replacement of releases 1.1 to
 1.3, with an abstract byte-equal to release 1.1's. **It is not signed off.**
-Its development build gave SIGNOFF OPEN (run r24, commit `dc9e7d9`): every
+Its development build gave SIGNOFF OPEN (run r24, commit `dc9e7d9`), and so
+did a clean clone of that commit in one `make signoff` of all seven levels
+(run r25, 2 h 38 min in three lanes, the six earlier levels SIGNOFF PASS with
+their checksums, release 3.0's build equal to its development build): every
 check passed but the goal on standard-cell power, 18.989 mW against
 18.95 mW, 0.28 mW above release 1.3, which stands in `tb/pending` after three
 placements of the read path. Its SRAMs take 43.44 mW against release 1.3's
@@ -111,9 +114,12 @@ twelve runs in the team's simulator and the bench on a bad SRAM model, the
 flow through global placement with its checks and proof, the early
 sign-off, and the layout check with its planted faults and a start over its
 ceiling (about 5 minutes alone). `.ci/run` passed
-its 28 steps in 941 s on a clean clone of commit `b5da8af` with nothing else
-running on the machine (run r23), against 2,689 s beside a `make signoff`
-and DRC draws (run r22).
+its 33 steps in 3,203 s on a clean clone of commit `75f9a61`, beside a
+`make signoff` and DRC draws (run r25). It was not timed alone with release
+3.0's steps. The 28 earlier steps took 941 s alone (run r23), and release
+3.0's five, about a quarter of CI's work, add an estimated 4 to 5 minutes,
+so CI alone stands near 21 minutes, just over its 20-minute aim, an estimate
+that was not measured.
 
 The main targets are listed in the following table. `build/` may be a link
 to a cache folder. Each stage reruns only when the content of its inputs
