@@ -79,3 +79,34 @@ equals) followed the method of run r22, section 4: ``scripts/drc_screen.sh``
 listed the windows of screened seeds, ``scripts/drc_plan.py`` chose the
 seeds that reach the windows not yet reached, and the draws ran as
 ``signoff run signoff/maunder_gemv_256x128.toml --only drc --seed N -j 2``.
+110 seeds were screened (9001 to 9017, 9061 to 9077, 9121 to 9137 and 9301
+to 9359; the listing of seed 9138, cut off when its screening was stopped,
+is a fault and was not counted), and 40 draws reached their verdict: seeds 9002,
+9003, 9004, 9007, 9008, 9009, 9011, 9012, 9013, 9061, 9063, 9065, 9066,
+9067, 9069, 9070, 9073, 9075, 9076, 9077, 9123, 9126, 9127, 9128, 9130,
+9135, 9137, 9304, 9306, 9307, 9317, 9318, 9326, 9328, 9334, 9338, 9344,
+9352, 9353 and 9358. Every draw passed with 0 markers that the sign-off
+judges. They took 15 to 40 minutes each, two to eight at a time.
+``scripts/drc_windows.py`` on the finished draws and the development
+build's own sign-off gives::
+
+    184 of 208 windows reached by 41 draws
+    never reached: 2,4 4,4 8,4 2,5 4,5 8,5 4,6 8,6 10,6 2,7 4,7 8,7 4,8 8,8 4,9 8,9 4,10 8,10 2,11 4,11 8,11 9,13 6,14 8,14
+
+Twenty of the 24 windows never reached lie over the SRAMs, in columns 2, 4
+and 8 between lines 4 and 11, where only the M5 to M7 buses and the grid
+cross, and no screened seed draws them. The draw favours windows with more
+signal wires, so a window over an SRAM is drawn by about one seed in a
+hundred, and release 1.3 needed 414 screened seeds to reach all of its
+windows (run r23). The layout of release 3.0 differs from every earlier
+release's, so no window is covered by equal shapes of another release.
+
+5. What failed or was not run
+=============================
+
+* Release 3.0's goal on standard-cell power stays open (run r24).
+* 24 of release 3.0's 208 DRC windows have not been checked.
+* CI was not timed alone.
+* The screening was stopped twice before its lists ended, at seeds 9018,
+  9078 and 9138 and at 9360, to free the machine for the sign-off parts and
+  the draws.

@@ -165,7 +165,7 @@ The folders of the repository are listed in the following table.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, with the grade's own units in `rtl/grade_1250/` |
 | `model/` | bit-exact reference model |
-| `tb/` | self-checking testbench and the SRAM model |
+| `tb/` | self-checking testbench, the models of both SRAMs, and the open items (`pending`) |
 | `constraints/` | SDC by mode |
 | `flow/` | layout scripts, one per stage |
 | `tools/` | the tools' layer: command lines, synthesis script and hooks ([tools/README.rst](tools/README.rst)) |
@@ -188,6 +188,7 @@ Each item is detailed in the release notes, in the section given.
 
 - Release 3.0 misses its goal on standard-cell power, 18.989 mW against 18.95 mW, so it is not signed off (section 12.4).
 - Release 3.0's first global route leaves an overflow of 4 on M6, which detailed routing clears (section 12.4).
+- Release 3.0's DRC draws reached 184 of its 208 windows, each with 0 markers; 24, most of them over the SRAMs, have not been checked (section 12.5).
 
 - The chip's integration owner has not accepted the views (sections 6, 8.4, 9.4, 10.4 and 11.4).
 - Every SRAM figure is an estimate, since the kit's SRAM has a typical view only (section 5).
