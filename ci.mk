@@ -7,7 +7,8 @@ CI_CORES := 8
 
 # Each step prints one line PASS or FAIL and the run ends with a count, so a
 # failing step never hides behind a later one.
-CI_STEPS := function bench-sim bench-sim-case flow early layout layout-cases four-state four-state-case \
+CI_STEPS := function bench-sim bench-sim-case bench-sim-pending-case flow early layout layout-cases \
+    four-state four-state-case \
     grade-function grade-bench-sim grade-flow grade-early grade-layout grade-four-state \
     r21-function r21-bench-sim r21-flow r21-early r21-layout r21-four-state \
     r12-function r12-bench-sim r12-flow r12-early r12-layout r12-four-state \
@@ -36,6 +37,7 @@ ci-function:
 
 ci-bench-sim: bench-sim
 ci-bench-sim-case: bench-sim-case
+ci-bench-sim-pending-case: bench-sim-pending-case
 
 # ---- Constraints and taps on the placed layout --------------------------------
 
@@ -52,4 +54,5 @@ ci-layout-cases: check-layout-cases
 ci-four-state: four-state-rtl four-state-synth
 ci-four-state-case: four-state-case
 
-.PHONY: ci ci-function ci-bench-sim ci-bench-sim-case ci-early ci-layout ci-layout-cases ci-four-state ci-four-state-case
+.PHONY: ci ci-function ci-bench-sim ci-bench-sim-case ci-bench-sim-pending-case ci-early ci-layout ci-layout-cases
+.PHONY: ci-four-state ci-four-state-case

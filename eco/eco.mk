@@ -54,7 +54,7 @@ eco-source:
 
 # ---- Layout and checks of the copy --------------------------------------------
 
-ECO_MAKE = $(MAKE) -C $(ECO_SOURCE) RESULTS_DIR=$(ECO_RESULTS) ECO_CHANGES=$(ECO_LIST) \
+ECO_MAKE = $(MAKE) -C $(ECO_SOURCE) RESULTS_DIR=$(ECO_RESULTS) BENCH_LEVEL=$(DESIGN)-1.1 ECO_CHANGES=$(ECO_LIST) \
     ECO_LAYERS=$(ECO_LAYERS) ECO_ROUTE_HOOK=tools/eco_route.tcl \
     $(foreach file,$(ECO_SEED),-o $(ECO_RESULTS)/$(file))
 

@@ -40,7 +40,7 @@ grade-source:
 
 # ---- Layout and checks of the copy --------------------------------------------
 
-GRADE_MAKE = REPAIR_HOOK=tools/grade_repair.tcl $(MAKE) -C $(GRADE_SOURCE) RESULTS_DIR=$(GRADE_RESULTS)
+GRADE_MAKE = REPAIR_HOOK=tools/grade_repair.tcl $(MAKE) -C $(GRADE_SOURCE) RESULTS_DIR=$(GRADE_RESULTS) BENCH_LEVEL=$(DESIGN)_1250
 
 grade-synth grade-place grade-cts grade-route: grade-%: grade-source
 	$(GRADE_MAKE) $*

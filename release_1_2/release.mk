@@ -44,7 +44,7 @@ r12-source:
 
 # ---- Layout and checks of the copy --------------------------------------------
 
-R12_MAKE = $(MAKE) -C $(R12_SOURCE) RESULTS_DIR=$(R12_RESULTS)
+R12_MAKE = $(MAKE) -C $(R12_SOURCE) RESULTS_DIR=$(R12_RESULTS) BENCH_LEVEL=$(DESIGN)-1.2
 
 release-1.2-synth release-1.2-place release-1.2-cts release-1.2-route: release-1.2-%: r12-source
 	$(R12_MAKE) $*

@@ -48,7 +48,8 @@ r13-seed: release-1.2-place
 # it would synthesize and place the block again. The tool layer's hook gives
 # the repairs their power pricing, the hold repair its options and the tree
 # its evening out.
-R13_MAKE = REPAIR_HOOK=tools/release_1_3_repair.tcl $(MAKE) -C $(R13_SOURCE) RESULTS_DIR=$(R13_RESULTS) $(foreach file,$(R13_SEED),-o $(R13_RESULTS)/$(file))
+R13_MAKE = REPAIR_HOOK=tools/release_1_3_repair.tcl $(MAKE) -C $(R13_SOURCE) RESULTS_DIR=$(R13_RESULTS) BENCH_LEVEL=$(DESIGN)-1.3 \
+    $(foreach file,$(R13_SEED),-o $(R13_RESULTS)/$(file))
 
 release-1.3-cts release-1.3-route: release-1.3-%: r13-source r13-seed
 	$(R13_MAKE) $*

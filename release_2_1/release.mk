@@ -30,7 +30,7 @@ r21-source:
 
 # ---- Layout and checks of the copy --------------------------------------------
 
-R21_MAKE = REPAIR_HOOK=tools/grade_repair.tcl $(MAKE) -C $(R21_SOURCE) RESULTS_DIR=$(R21_RESULTS)
+R21_MAKE = REPAIR_HOOK=tools/grade_repair.tcl $(MAKE) -C $(R21_SOURCE) RESULTS_DIR=$(R21_RESULTS) BENCH_LEVEL=$(DESIGN)_1250-2.1
 
 release-2.1-synth release-2.1-place release-2.1-cts release-2.1-route: release-2.1-%: r21-source
 	$(R21_MAKE) $*

@@ -44,7 +44,7 @@ r30-source:
 
 # Release 1.3's tool hook gives the repairs their power pricing, the hold
 # repair its options and the tree its evening out.
-R30_MAKE = REPAIR_HOOK=tools/release_1_3_repair.tcl $(MAKE) -C $(R30_SOURCE) RESULTS_DIR=$(R30_RESULTS)
+R30_MAKE = REPAIR_HOOK=tools/release_1_3_repair.tcl $(MAKE) -C $(R30_SOURCE) RESULTS_DIR=$(R30_RESULTS) BENCH_LEVEL=$(DESIGN)_256x128
 
 release-3.0-synth release-3.0-floorplan release-3.0-place release-3.0-cts release-3.0-route: release-3.0-%: r30-source
 	$(R30_MAKE) $*

@@ -14,7 +14,7 @@ FINAL_SPEF   := $(RESULTS_DIR)/6_final.spef
 figure = awk '$$1 == "FIGURE" && $$2 == "$(2)" { print $$3; exit }' $(1)
 
 checks: scan-shift four-state vt-share stall-power bench-sim
-checks-cases: scan-shift-case four-state-case vt-share-case stall-power-case bench-sim-case
+checks-cases: scan-shift-case four-state-case vt-share-case stall-power-case bench-sim-case bench-sim-pending-case
 
 .PHONY: checks checks-cases
 
@@ -205,45 +205,83 @@ stall-power-case: $(POWER_DIR)/workload.power $(POWER_DIR)/bubble.power $(POWER_
 BENCH_DIR  := build/checks_bench
 bench_runs := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
-# $(1) folder, $(2) RTL files
+# A failing run may be listed in the pending file under bench-sim/LEVEL/RUN,
+# with the level's sign-off name and the run named as the sign-off names it
+# (test=random,seed=2); both may be shell patterns. Such a run is a miss and
+# does not fail the check, but a listed run that passes fails it, because
+# its row must then be removed.
+BENCH_LEVEL   ?= $(DESIGN)
+BENCH_PENDING ?= tb/pending
+
+# $(1) run; prints the reason of the first row that lists it
+bench_listed = while read -r key reason; do \
+      case "$$key" in bench-sim/*) case "bench-sim/$(BENCH_LEVEL)/$(1)" in $$key) echo "$$reason"; break;; esac;; esac; \
+  done < $(BENCH_PENDING)
+
+# $(1) folder, $(2) RTL files, $(3) command that prints the runs' plusargs
 define bench_sim
 { mkdir -p $(1) && printf '%s\n' scripts/kit_icg_model.sv $(2) $(BENCH_FILES) > $(1)/files.f; \
-  start=$$(date +%s.%N); runs=0; failed=0; \
+  start=$$(date +%s.%N); runs=0; missed=0; failed=0; \
   while read -r plusargs; do \
       name=$$(echo "$$plusargs" | sed 's/+test=//; s/[+= ]\+/_/g'); \
+      run=$$(echo "$$plusargs" | sed 's/^+//; s/ \++/,/g'); \
+      reason=$$($(call bench_listed,$$run)); \
       runs=$$((runs + 1)); \
       if $(call run_simulation,$(1)/files.f,maunder_gemv_tb,$$plusargs,$(1)/$$name.log) \
           && tail -1 $(1)/$$name.log | grep -qx 'BENCH PASS'; then \
-          echo "PASS $$plusargs"; \
+          if [ -z "$$reason" ]; then \
+              echo "PASS $$plusargs"; \
+          else \
+              echo "FAIL $$plusargs (listed in $(BENCH_PENDING) but passed; remove the row)"; failed=$$((failed + 1)); \
+          fi; \
+      elif [ -n "$$reason" ]; then \
+          echo "MISS $$plusargs (listed in $(BENCH_PENDING): $$reason)"; missed=$$((missed + 1)); \
       else \
           echo "FAIL $$plusargs ($(1)/$$name.log ends: $$(tail -1 $(1)/$$name.log))"; failed=$$((failed + 1)); \
       fi; \
-  done < <($(bench_runs)); \
-  awk -v runs=$$runs -v failed=$$failed -v start=$$start -v end=$$(date +%s.%N) \
-      'BEGIN { printf "%d of %d bench runs passed in %.1f s\n", runs - failed, runs, end - start }'; \
+  done < <($(3)); \
+  awk -v runs=$$runs -v missed=$$missed -v failed=$$failed -v start=$$start -v end=$$(date +%s.%N) \
+      'BEGIN { printf "%d of %d bench runs passed, %d missed as listed, %d failed, in %.1f s\n", \
+          runs - missed - failed, runs, missed, failed, end - start }'; \
   test $$runs -gt 0 -a $$failed -eq 0; }
 endef
 
 # A run that hangs is cut off after a minute and fails.
-bench-sim bench-sim-case: CHECK_TIMEOUT := 60
+bench-sim bench-sim-case bench-sim-pending-case: CHECK_TIMEOUT := 60
 
-bench-sim: $(RTL_FILES) $(BENCH_FILES) scripts/kit_icg_model.sv design.json
-	@$(call bench_sim,$(BENCH_DIR)/rtl,$(RTL_FILES))
+bench-sim: $(RTL_FILES) $(BENCH_FILES) scripts/kit_icg_model.sv design.json $(BENCH_PENDING)
+	@$(call bench_sim,$(BENCH_DIR)/rtl,$(RTL_FILES),$(bench_runs))
 
 # The RTL with one reset taken out must fail.
 BENCH_LOST_RESET := $(BENCH_DIR)/lost_reset
 
-bench-sim-case: $(RTL_FILES) $(BENCH_FILES) scripts/kit_icg_model.sv design.json tests/cases/four_state_lost_reset.patch
+bench-sim-case: $(RTL_FILES) $(BENCH_FILES) scripts/kit_icg_model.sv design.json tests/cases/four_state_lost_reset.patch \
+        $(BENCH_PENDING)
 	rm -rf $(BENCH_LOST_RESET) && mkdir -p $(BENCH_LOST_RESET)/rtl
 	cp $(RTL_FILES) $(BENCH_LOST_RESET)/rtl/
 	patch -s -d $(BENCH_LOST_RESET) -p1 < tests/cases/four_state_lost_reset.patch
-	@$(call bench_sim,$(BENCH_LOST_RESET),$(addprefix $(BENCH_LOST_RESET)/,$(RTL_FILES))) > $(BENCH_LOST_RESET)/runs.log \
+	@$(call bench_sim,$(BENCH_LOST_RESET),$(addprefix $(BENCH_LOST_RESET)/,$(RTL_FILES)),$(bench_runs)) > $(BENCH_LOST_RESET)/runs.log \
 	    && { cat $(BENCH_LOST_RESET)/runs.log; echo "the bench passed a lost reset"; exit 1; } || true
 	@cat $(BENCH_LOST_RESET)/runs.log
 	@grep -q '^FAIL' $(BENCH_LOST_RESET)/runs.log || { echo "the bench ran no test"; exit 1; }
 	@echo "the bench failed on the lost reset, as it must"
 
-.PHONY: bench-sim bench-sim-case
+# A row that lists a run which passes must fail.
+BENCH_STALE_ROW := $(BENCH_DIR)/stale_row
+
+bench-sim-pending-case: BENCH_PENDING = $(BENCH_STALE_ROW)/pending
+
+bench-sim-pending-case: $(RTL_FILES) $(BENCH_FILES) scripts/kit_icg_model.sv
+	@mkdir -p $(BENCH_STALE_ROW)
+	echo 'bench-sim/$(BENCH_LEVEL)/test=work*  a row for a run that passes' > $(BENCH_PENDING)
+	@$(call bench_sim,$(BENCH_STALE_ROW),$(RTL_FILES),echo +test=workload) > $(BENCH_STALE_ROW)/runs.log \
+	    && { cat $(BENCH_STALE_ROW)/runs.log; echo "the bench passed a run listed as pending"; exit 1; } || true
+	@cat $(BENCH_STALE_ROW)/runs.log
+	@grep -q '^FAIL +test=workload (listed in $(BENCH_PENDING) but passed' $(BENCH_STALE_ROW)/runs.log \
+	    || { echo "the bench did not fail on the row"; exit 1; }
+	@echo "the bench failed on the row of a run that passes, as it must"
+
+.PHONY: bench-sim bench-sim-case bench-sim-pending-case
 
 # ---- Timing models ------------------------------------------------------------
 

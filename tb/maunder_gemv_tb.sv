@@ -598,8 +598,8 @@ module maunder_gemv_tb;
         reset_history[0] = rst_n;
 
         // Values seen now were set at the previous edge
-        quiet      = !reset_history[2] || !reset_history[3] || !reset_history[4];
-        rising     = reset_history[2] && reset_history[3] && reset_history[4] && !reset_history[5];
+        quiet      = !reset_history[1] || !reset_history[2] || !reset_history[3] || !reset_history[4];
+        rising     = reset_history[1] && reset_history[2] && reset_history[3] && reset_history[4] && !reset_history[5];
         in_reset   = !reset_history[1];
         first_edge = !reset_history[1] && reset_history[2];
         if (cycle >= 3) begin
@@ -619,9 +619,9 @@ module maunder_gemv_tb;
                              wgt_tready, act_tready, res_tvalid));
             end
             if (quiet) begin
-                if (wgt_tready !== 1'b0) report_error("wgt", "interface 8", "wgt_tready must be 0 from edge 1 until edge R+3");
-                if (act_tready !== 1'b0) report_error("act", "interface 8", "act_tready must be 0 from edge 1 until edge R+3");
-                if (res_tvalid !== 1'b0) report_error("res", "interface 8", "res_tvalid must be 0 from edge 1 until at least edge R+3");
+                if (wgt_tready !== 1'b0) report_error("wgt", "interface 8", "wgt_tready must be 0 after edge 0 until edge R+3");
+                if (act_tready !== 1'b0) report_error("act", "interface 8", "act_tready must be 0 after edge 0 until edge R+3");
+                if (res_tvalid !== 1'b0) report_error("res", "interface 8", "res_tvalid must be 0 after edge 0 until at least edge R+3");
             end
             if (rising) begin
                 if (wgt_tready !== 1'b1) report_error("wgt", "interface 8", "wgt_tready must be 1 again from edge R+3 with an empty buffer");
@@ -692,9 +692,9 @@ module maunder_gemv_tb;
                      wgt_tready, act_tready, res_tready);
         end
 
-        // Results leave in order, also at the first edge of a reset
+        // Results leave in order, also at edge 0 of a reset, and never after it
         if (result_transfer) begin
-            if (in_reset && !first_edge) begin
+            if (in_reset) begin
                 report_error("res", "interface 8", "result transferred while in reset");
             end else begin
                 check_result_beat();
@@ -706,8 +706,10 @@ module maunder_gemv_tb;
             end
         end
 
-        // Beats accepted at the first edge of a reset are discarded
+        // No beat is accepted once rst_n has been sampled low
         if (in_reset) begin
+            if (weight_transfer) report_error("wgt", "interface 8", "weight beat accepted while in reset");
+            if (activation_transfer) report_error("act", "interface 8", "activation beat accepted while in reset");
             if (weight_transfer) weights_in_reset++;
             if (activation_transfer) activations_in_reset++;
             if (first_edge) begin
@@ -1533,7 +1535,8 @@ module maunder_gemv_tb;
         await_all_done();
         wait_cycles(RESET_WINDOW + 8);
 
-        // A data beat offered first at edge 1 must be taken and discarded
+        // A data beat offered from edge 1 must wait through the reset and
+        // transfer at edge R+4, as word 0 of half 0
         before_reset = activations_in_reset;
         @(negedge clk);
         push_vector(1, PATTERN_RANDOM, 1'b0);
@@ -1541,12 +1544,18 @@ module maunder_gemv_tb;
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
         wait_cycles(8);
-        if (activations_in_reset != before_reset + 1) begin
-            report_error("act", "interface 8", "the data beat offered from edge 1 was not taken at edge 1");
+        if (activations_in_reset != before_reset) begin
+            report_error("act", "interface 8", "the data beat offered from edge 1 was taken in the reset");
+        end
+        if (first_activation_after_release < 0) begin
+            report_error("act", "interface 8", "the data beat offered from edge 1 did not move after the reset");
+        end else if (first_activation_after_release != last_release + 4) begin
+            report_error("act", "interface 8", $sformatf("the data beat offered from edge 1 moved at edge R+%0d, expected R+4",
+                         first_activation_after_release - last_release));
         end
 
-        // Half 1 is read after the reset and must not hold the discarded beat,
-        // and half 0 must hold what it held before the reset
+        // Half 1 is read after the reset, and half 0 holds what it held
+        // before the reset but for that word
         push_configuration(1, 2, 1'b0);
         push_configuration(1, 2, 1'b1);
         await_configurations(configurations_transferred + 1);
@@ -1555,8 +1564,8 @@ module maunder_gemv_tb;
         await_all_done();
         wait_cycles(RESET_WINDOW + 8);
 
-        // A configuration offered first at edge 1 must be discarded: it neither
-        // swaps the halves nor lets the next flagged beats start a GEMV
+        // A configuration offered from edge 1 must wait through the reset and
+        // transfer at edge R+4, as the first configuration after it
         before_reset = activations_in_reset;
         @(negedge clk);
         push_configuration(1, 1, 1'b1);
@@ -1564,8 +1573,14 @@ module maunder_gemv_tb;
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
         wait_cycles(8);
-        if (activations_in_reset != before_reset + 1) begin
-            report_error("act", "interface 8", "the configuration offered from edge 1 was not taken at edge 1");
+        if (activations_in_reset != before_reset) begin
+            report_error("act", "interface 8", "the configuration offered from edge 1 was taken in the reset");
+        end
+        if (first_activation_after_release < 0) begin
+            report_error("act", "interface 8", "the configuration offered from edge 1 did not move after the reset");
+        end else if (first_activation_after_release != last_release + 4) begin
+            report_error("act", "interface 8", $sformatf("the configuration offered from edge 1 moved at edge R+%0d, expected R+4",
+                         first_activation_after_release - last_release));
         end
         push_weights(8, 1);
         await_weights_sent();

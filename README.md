@@ -129,7 +129,7 @@ changes.
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow up to that stage, in `build/maunder_gemv/` |
 | `make gds`, `picture`, `views`, `views-keep` | the merged GDS, the layout picture, the views for integration (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC), and release 1.1's views into `views/` |
-| `make checks`, `bench-sim` | scan shift, four-state, threshold share, stalled power and `bench-sim`, which makes the twelve testbench runs in the team's simulator |
+| `make checks`, `bench-sim`, `bench-sim-pending-case` | scan shift, four-state, threshold share, stalled power and `bench-sim`, which makes the twelve testbench runs in the team's simulator; a failing run listed in `tb/pending` as `bench-sim/LEVEL/RUN` is a miss, and a listed run that passes fails, as it does in the case |
 | `make model-compare`, `scan-enable` | every arc of both timing models against the block's own timing, and the timing of `scan_en` through the `scan_out` gates in scan shift |
 | `make survivors`, `survivors-case` | proofs from reset for the mutants that outlived the testbench, one line each, and the same proofs on a mutant that the testbench catches, which must fail |
 | `make eco-case` | the ECO stage on a change list with an unknown instance, which it must refuse |
