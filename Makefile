@@ -184,14 +184,16 @@ release-1.0-checks: final
 # checks, its checksums and its global route overflow; SIGNOFF_ARGS=--record
 # renews runs/signoff.csv. The parts run in three lanes side by side, so that
 # at most three heavy jobs (a layout at TOOL_THREADS or a sign-off run) go at
-# once, and the third, release 3.0's, is short. Every sign-off run but release
-# 1.0's holds its layout to release 1.1's final one, so release 1.1 is built
-# second and the other lanes' runs wait for it.
+# once. The sign-off runs of releases 1.2 to 3.0 hold their layouts to release
+# 1.1's final one, so release 1.1 is built second and the other lanes' runs
+# wait for it. Releases 1.4, 2.2 and 3.1 follow the releases that they change
+# in the same lane, since they start from those build folders.
 SIGNOFF_LANE_1 := 1.0-build 1.1-build 1.0-signoff 1.0-checks 1.1-signoff 1.1-checks \
     grade-build grade-signoff grade-checks
 SIGNOFF_LANE_2 := 1.2-build 1.2-signoff 1.2-checks 1.3-build 1.3-signoff 1.3-checks \
-    2.1-build 2.1-signoff 2.1-checks
-SIGNOFF_LANE_3 := 3.0-build 3.0-signoff 3.0-checks
+    1.4-build 1.4-signoff 1.4-checks
+SIGNOFF_LANE_3 := 3.0-build 3.0-signoff 3.0-checks 3.1-build 3.1-signoff 3.1-checks \
+    2.1-build 2.1-signoff 2.1-checks 2.2-build 2.2-signoff 2.2-checks
 SIGNOFF_PARTS  := $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2) $(SIGNOFF_LANE_3)
 
 SIGNOFF_DIR   := build/signoff_parts
@@ -226,6 +228,9 @@ part_2.1-checks    = $(PART_MAKE) release-2.1-checks release-2.1-checksums relea
 part_3.0-build     = $(PART_MAKE) release-3.0-views
 part_3.0-signoff   = $(call SIGNOFF_RUN,$(R30_CONFIG))
 part_3.0-checks    = $(PART_MAKE) release-3.0-checks release-3.0-checksums release-3.0-overflow
+$(foreach release,1.4 2.2 3.1,$(eval part_$(release)-build   = $$(PART_MAKE) release-$(release)-views))
+$(foreach release,1.4 2.2 3.1,$(eval part_$(release)-signoff = $$(call SIGNOFF_RUN,$$(HR_CONFIG_$(release)))))
+$(foreach release,1.4 2.2 3.1,$(eval part_$(release)-checks  = $$(PART_MAKE) release-$(release)-checks release-$(release)-checksums))
 
 # The order of the lanes. With SIGNOFF_PART_ALONE=1, a part's target runs
 # that part alone, in the build folder as it stands (after a failed part, for
@@ -247,13 +252,22 @@ signoff-1.2-checks:    signoff-1.2-signoff
 signoff-1.3-build:     signoff-1.2-checks
 signoff-1.3-signoff:   signoff-1.3-build
 signoff-1.3-checks:    signoff-1.3-signoff
-signoff-2.1-build:     signoff-1.3-checks
-signoff-2.1-signoff:   signoff-2.1-build
-signoff-2.1-checks:    signoff-2.1-signoff
+signoff-1.4-build:     signoff-1.3-checks
+signoff-1.4-signoff:   signoff-1.4-build
+signoff-1.4-checks:    signoff-1.4-signoff
 
 # Lane 3
 signoff-3.0-signoff:   signoff-3.0-build signoff-1.1-build
 signoff-3.0-checks:    signoff-3.0-signoff
+signoff-3.1-build:     signoff-3.0-checks
+signoff-3.1-signoff:   signoff-3.1-build
+signoff-3.1-checks:    signoff-3.1-signoff
+signoff-2.1-build:     signoff-3.1-checks
+signoff-2.1-signoff:   signoff-2.1-build
+signoff-2.1-checks:    signoff-2.1-signoff
+signoff-2.2-build:     signoff-2.1-checks
+signoff-2.2-signoff:   signoff-2.2-build
+signoff-2.2-checks:    signoff-2.2-signoff
 endif
 
 # Time since $(1), a shell variable of seconds since the epoch, as h:mm:ss
@@ -391,7 +405,8 @@ eco-case: $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def
 .PHONY: eco-case
 
 clean:
-	rm -rf $(RESULTS_DIR) $(ECO_BUILD) $(GRADE_BUILD) $(R21_BUILD) $(R12_BUILD) $(R13_BUILD) $(R30_BUILD)
+	rm -rf $(RESULTS_DIR) $(ECO_BUILD) $(GRADE_BUILD) $(R21_BUILD) $(R12_BUILD) $(R13_BUILD) $(R30_BUILD) \
+	    $(foreach release,1.4 2.2 3.1,$(HR_BUILD_$(release)))
 
 .PHONY: clean
 
@@ -469,4 +484,5 @@ include release_2_1/release.mk
 include release_1_2/release.mk
 include release_1_3/release.mk
 include release_3_0/release.mk
+include eco/handshake_reset.mk
 include tools/overflow.mk

@@ -13,7 +13,8 @@ CI_STEPS := function bench-sim bench-sim-case bench-sim-pending-case flow early 
     r21-function r21-bench-sim r21-flow r21-early r21-layout r21-four-state \
     r12-function r12-bench-sim r12-flow r12-early r12-layout r12-four-state \
     r13-early \
-    r30-function r30-bench-sim r30-flow r30-early r30-layout
+    r30-function r30-bench-sim r30-flow r30-early r30-layout \
+    r14-function r14-bench-sim r22-function r22-bench-sim r31-function r31-bench-sim
 
 ci:
 	@mkdir -p $(CI_DIR)
