@@ -59,8 +59,8 @@ The findings of the first round are listed in the following table.
    * - DR6
      - ``wgt_tready`` is still 1 while the reset reaches the skid buffer, so a beat is accepted and lost.
      - moderate
-     - The handshake outputs are 0 while any reset register is asserted, and the minimum reset length is three cycles.
-     - ``+test=reset_min``
+     - The handshake outputs are 0 from the first edge at which ``rst_n`` is sampled low, because ``rst_n`` itself enters their hold term beside the three reset registers, and the minimum reset length is three cycles. Fixed in releases 1.4, 2.2 and 3.1. In releases 1.0 to 1.3, 2.0, 2.1 and 3.0 the outputs fall one edge late, so the case remains at edge 1 of a reset.
+     - ``+test=reset_mid`` and ``+test=reset_min`` of the locked testbench. They require the three outputs to be 0 after edge 0 of each reset until edge R+3, no transfer once ``rst_n`` has been sampled low, and a data beat and a configuration offered from edge 1 to wait and move at edge R+4.
    * - DR7
      - The kit's SRAM model ORs a write into the old word, so a reload reads the OR of two vectors.
      - moderate
@@ -114,8 +114,8 @@ The cases of the second reading are listed in the following table.
    * - R2
      - Readies reset from the first reset register alone rise while the logic behind them is still in reset, so the first activation word or flagged weight beat is lost.
      - serious
-     - The handshake outputs are held at 0 while any of the three reset registers is asserted, so they rise one cycle after the logic is released.
-     - ``+test=reset_min``
+     - The handshake outputs are held at 0 after every edge at which ``rst_n`` is sampled low or any of the three reset registers is asserted, so they fall after edge 0 and rise one cycle after the logic is released. They fall after edge 0 from releases 1.4, 2.2 and 3.1 on, and one edge later before them (DR6).
+     - ``+test=reset_min``, ``+test=reset_mid``
    * - R3
      - An HBM bubble between GEMVs leaves every datapath clock running, and the only power window measured was a stall inside a GEMV.
      - serious

@@ -173,7 +173,9 @@ effect for the GEMV that it starts, and:
 
 A swap with no new vector since the last swap still exchanges the halves, so
 the GEMV reads whatever the other half holds. ``act_tready`` may drop while a
-configuration or a data beat waits. Beats keep their order.
+configuration or a data beat waits. Otherwise the port takes one beat a
+cycle, so a vector loads at one word a cycle both into an idle block and
+while a GEMV reads the other half. Beats keep their order.
 
 6. Weight stream
 ================
@@ -185,7 +187,8 @@ behaviour in each state is given in the following table.
 =============================================== ==================================================================
 State                                           Weight beats
 =============================================== ==================================================================
-after reset, before any configuration           accepted and discarded, ``wgt_tuser`` = 1 included
+after reset, before any configuration           accepted at one beat a cycle and discarded, ``wgt_tuser`` = 1
+                                                included
 configuration accepted, first beat expected     a beat with ``wgt_tuser`` = 0 is accepted and discarded, and the
                                                 first beat with ``wgt_tuser`` = 1 starts the GEMV
 inside a GEMV, after its first beat             each beat is the next beat of the GEMV, whatever its
@@ -253,37 +256,51 @@ GEMV, nor ``res_tvalid`` on any input other than the GEMV's own weights.
 ``rst_n`` is synchronous and active low. It must be held low for at least 3
 consecutive cycles. A reset clears every GEMV in progress, every buffered
 weight, activation and configuration beat, and every result beat not yet
-transferred. Its effects at the ports are given in the following table, where
-edge 0 is the first rising edge at which ``rst_n`` is sampled low and edge R
-the first at which it is sampled high again.
+transferred. Until ``rst_n`` is first sampled low after power-up, every
+output other than ``scan_out`` (section 9) is undefined. The effects of a
+reset at the ports, the first one after power-up included, are given in the
+following table, where edge 0 is the first rising edge at which ``rst_n`` is
+sampled low and edge R the first at which it is sampled high again.
 
 ================================ ==============================================================
-Signal                           Behaviour
+Signal or beat                   Behaviour
 ================================ ==============================================================
-``wgt_tready``, ``act_tready``   0 from edge 1 until edge R+3, and 1 again from edge R+3 if space
-``res_tvalid``                   0 from edge 1 until at least edge R+3
+``wgt_tready``, ``act_tready``   0 after edge 0, and 1 again after edge R+3 if there is space
+``res_tvalid``                   0 after edge 0 until at least edge R+3
 ``res_tlast``                    0 whenever ``res_tvalid`` is 0
-beats accepted at edge 1         discarded (the logic behind the port has not yet been reset)
+edges 1 to R+3                   no transfer on any port, and beats and ``res_tready`` offered
+                                 from edge 1 wait through the reset
+weight beat or configuration     discarded
+transferred at edge 0
 result beat transferred at       a real transfer, in order, and later result beats of the
-edge 1                           interrupted GEMV are dropped
+edge 0                           interrupted GEMV are dropped
 first possible transfer          at edge R+4 on ``wgt_*`` and ``act_*``
-after the reset                  half 0 loads, half 1 is read, load pointer 0, no configuration;
-                                 weight beats are discarded until the first configuration is
-                                 accepted
+after the reset                  half 0 loads, half 1 is read, load pointer 0, no configuration,
+                                 and weight beats are discarded as given below
 ================================ ==============================================================
+
+Releases 1.0 to 1.3, 2.0, 2.1 and 3.0 have a fault here. Their readies and
+``res_tvalid`` fall one edge late, after edge 1, so one beat on each port
+can transfer at edge 1. A weight, data or configuration beat transferred
+there is lost. A result beat transferred there is a real transfer, in
+order, except at the first reset after power-up, where its data is
+undefined. Releases 1.4, 2.2 and 3.1 behave as the table gives, and
+otherwise as releases 1.3, 2.1 and 3.0.
 
 The system must finish or cancel weight requests issued before the reset
 before it sends the first configuration after it, and start new ones only
-after that. A weight beat transferred before that configuration is accepted
-is discarded. The configuration is accepted within two cycles of its
-transfer when no earlier activation beat waits, so the first weight beat
-after a reset must be transferred at least three cycles after the first
-configuration beat.
+after that. Weight beats transferred up to and including the edge at which
+that configuration transfers are discarded. No weight beat may be
+transferred in the two cycles after that edge, and weight beats transferred
+from the third cycle after it count as section 6 gives. The rule holds also
+when data beats come right ahead of the configuration.
 
 The contents of both halves survive a reset, except for data beats that
-were accepted before the reset but not yet written. Those words may or may
-not be written, so a vector whose load a reset interrupted must be loaded
-again.
+were accepted before the reset but not yet written. Those are among the
+last two activation beats transferred before edge 0 (three in releases 2.0
+to 2.2, where a beat transferred at edge -1 is never written). Their words
+may or may not be written, so a vector whose load a reset interrupted must
+be loaded again. A data beat transferred at edge 0 is never written.
 
 9. Scan
 =======
@@ -291,7 +308,9 @@ again.
 Every flip-flop is on one of eight scan chains, from ``scan_in[c]`` to
 ``scan_out[c]``. With ``scan_en`` = 1 every clock gate is open and each chain
 shifts one bit a cycle. The chains invert at some stages, and their lengths and
-orders follow placement. The SRAMs are not on the chains.
+orders follow placement. The SRAMs are not on the chains. Scan shift leaves
+every register and every SRAM word undefined, so a reset and new vectors
+must follow it before functional use.
 
 ``scan_out[c]`` is the last stage of chain c gated by ``scan_en``, through
 logic and with no register. It is 0 whenever ``scan_en`` is 0, so it is 0 in
@@ -325,10 +344,18 @@ both.
 
 With both streams free of bubbles, every row block of ``W`` beats takes
 ``W`` cycles, so eight lanes take 64 nonzeros a cycle. A GEMV adds a fixed
-latency of about 16 cycles from its first weight beat to its last result beat
-(2,064 cycles for the 2,048 beats of the workload run), and back-to-back GEMVs
-lose four cycles each between them. A GEMV of 512
-or more beats therefore sustains at least 60 nonzeros a cycle.
+latency of about 16 cycles from its first weight beat to its last result beat,
+the same for every shape and size, and back-to-back GEMVs lose four cycles
+each between them. A GEMV of 512 or more beats therefore sustains at least
+60 nonzeros a cycle.
+
+The workload run is one GEMV of 2,048 beats, of any shape, whose vector has
+been loaded and whose configuration has been accepted before its first
+weight beat. Neither stream pauses, and ``res_tready`` is held at 1. Its
+cycles are counted from the edge at which the first weight beat transfers
+to the edge at which the last result beat transfers, both included, so that
+N beats at one a cycle with no latency would take N cycles. The workload run
+takes 2,064 cycles.
 
 11. 1,250 MHz grade (release 2.0)
 =================================
@@ -421,10 +448,12 @@ Weight beats accepted while         31 with K = 128              30 with K = 128
 and the weights stream freely
 =================================== ============================ ============================
 
-The count under back-pressure is one fewer because the row block that waits
-for a drain entry holds one item fewer behind it in the shorter pipeline.
-The drain still holds two row blocks and one beat, and ``res_tvalid`` still
-does not drop when the stall is released.
+The count under back-pressure starts from an idle block whose configuration
+has been accepted, in a GEMV of at least four row blocks, with
+``res_tready`` at 0 from before its first weight beat. It is one fewer
+because the row block that waits for a drain entry holds one item fewer
+behind it in the shorter pipeline. The drain still holds two row blocks and
+one beat, and ``res_tvalid`` still does not drop when the stall is released.
 
 13. Release 1.2
 ===============
@@ -451,16 +480,18 @@ Weight beats accepted while         30 with K = 128              29 with K = 128
 and the weights stream freely
 =================================== ============================ ============================
 
-The count under back-pressure is one fewer because the row block that waits
-for a drain entry holds one item fewer behind it in the shorter pipeline.
-Back-to-back GEMVs still lose four cycles each, and ``wgt_tready`` still
-drops for up to four cycles at the start of a GEMV (section 6).
+The count under back-pressure is taken as in section 12. It is one fewer
+because the row block that waits for a drain entry holds one item fewer
+behind it in the shorter pipeline. Back-to-back GEMVs still lose four cycles
+each, and ``wgt_tready`` still drops for up to four cycles at the start of a
+GEMV (section 6).
 
 The reset pipeline is release 1.1's, so the minimum reset stays three
-cycles and the handshake outputs fall and rise at the edges of section 8.
-A configuration with nothing waiting ahead of it is accepted within two
-cycles of its transfer, and a full result buffer releases the stall as an
-entry frees.
+cycles and the handshake outputs fall and rise at release 1.1's edges
+(section 8). A configuration with nothing waiting ahead of it is accepted
+within two cycles of its transfer. A full result buffer releases the stall
+as an entry frees, and ``res_tvalid`` does not drop for it. The two held row
+blocks and the one behind them leave as twelve consecutive beats.
 
 Release 1.2's ports do not behave as release 2.1's (section 12). Release
 2.1 registers ``wgt_tvalid`` and ``act_tvalid`` at the pin and holds three

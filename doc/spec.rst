@@ -219,11 +219,14 @@ Edges    Writes                                         Reads
 after R  data beats accepted after the reset            GEMVs configured after the reset
 ======== ============================================== ===================================
 
-A data beat or a configuration transferred at edge 0 or 1 is never written or
-read. The reads that go on into a reset change no stored word, and the reset
-clears their data from the pipeline. Until the first reset after power-up has
-reached the sequencer at edge 3, the clock gates hold no defined state and the
-SRAMs may be clocked at random.
+A data beat or a configuration transferred at edge 0 is never written or
+read. None transfers from edge 1 until edge R+4, except in the releases whose
+handshake outputs fall one edge late (section 7.2), where one transferred at
+edge 1 is never written or read either. The reads that go on into a reset
+change no stored word, and the reset clears their data from the pipeline.
+Until the first reset after power-up has reached the sequencer at edge 3,
+the clock gates hold no defined state and the SRAMs may be clocked at
+random.
 
 6.3 Simulation model
 --------------------
@@ -257,12 +260,27 @@ outputs gain that time for setup.
 
 ``rst_n`` is registered once at the east edge (the first reset register) and
 then passes two fan-out levels before it reaches the control registers.
-Datapath registers have no reset. The handshake outputs ``wgt_tready``,
-``act_tready`` and ``res_tvalid`` are held at 0 while any of the three reset
-registers is asserted. They therefore fall one cycle after ``rst_n`` is first
-sampled low, before the logic behind them is reset, and rise one cycle after
-that logic is released. The minimum reset length is three cycles, the depth of
+Datapath registers have no reset. The registers of the handshake outputs
+``wgt_tready``, ``act_tready``, ``res_tvalid`` and ``res_tlast`` take
+``rst_n`` itself into their hold term, beside the three reset registers of
+their unit, as in
+
+::
+
+    wgt_tready <= rst_n & ~(reset_first | reset_fanout | reset_q) & ...
+
+The readies and ``res_tvalid`` (with ``res_tlast``) are therefore 0 after
+edge 0, the first edge at which ``rst_n`` is sampled low, before the logic
+behind them is reset. This holds at the first reset after power-up as well.
+No transfer takes place on any port from edge 1 until edge R+4. The outputs
+stay 0 until edge R+3 and rise after it, one cycle after the logic behind
+them is released. The minimum reset length is three cycles, the depth of
 the reset pipeline.
+
+Releases 1.0 to 1.3, 2.0, 2.1 and 3.0 lack ``rst_n`` in that hold term, and
+releases 1.4, 2.2 and 3.1 have it. In the earlier releases the outputs fall
+one edge late, after edge 1, so one beat on each port can transfer at
+edge 1.
 
 7.3 Scan and clock gates
 ------------------------
@@ -744,8 +762,9 @@ The reset pipeline keeps its depth, so the minimum reset stays three cycles
 and the handshake outputs fall and rise at the edges of section 7.2. The
 registered valids and the entries in flight are cleared with the occupancy.
 A beat transferred at the edge before edge 0 would commit only at edge 0, so
-in the grade a data beat or a configuration transferred at edge -1, 0 or 1
-is never written or read (section 6.2).
+in the grade a data beat or a configuration transferred at edge -1 or 0 is
+never written or read (section 6.2). In releases 2.0 and 2.1, whose outputs
+fall one edge late, this holds also for one transferred at edge 1.
 
 12.7 Scan enable
 ----------------
