@@ -102,7 +102,7 @@ max    = 18
 [[extra_bench]]
 top      = "lane_extremes_tb"
 files    = ["tb/fakeram_256x64.sv", "model/gemv_model.sv", "tests/lane_extremes_tb.sv"]
-plusargs = ["+seed=1", "+seed=2", "+test=held +held_beats=29 +seed=1"]
+plusargs = ["+seed=1", "+seed=2", "+test=held +held_beats=29 +seed=1", "+test=reset_last +seed=1", "+test=reset_last +seed=2"]
 
 # Reserved byte of every weight segment
 [[allow]]

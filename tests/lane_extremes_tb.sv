@@ -23,6 +23,9 @@ module lane_extremes_tb;
     localparam int     HELD_QUIET     = 200;
     localparam int     START_GAP      = 4;
     localparam longint HELD_LIMIT     = 2000;
+    localparam int     RESET_CYCLES   = 3;
+    localparam longint RESET_WINDOW   = 3;
+    localparam longint PENDING_LIMIT  = 2000;
 
     real   period_ns  = 0.8;
     int    seed       = 1;
@@ -386,6 +389,11 @@ module lane_extremes_tb;
     int     weight_ready_low           = 0;
     int     weight_gaps                = 0;
     int     longest_weight_gap         = 0;
+    int     results_dropped            = 0;
+    int     lasts_dropped              = 0;
+
+    // Reset samples: index k is rst_n as sampled k edges ago
+    bit     reset_samples [5]          = '{default: 1'b1};
 
     bit     failed                     = 1'b0;
 
@@ -407,6 +415,10 @@ module lane_extremes_tb;
     longint phase_cycle        = 0;
     bit     weights_free       = 1'b0;
     bit     sink_stopped       = 1'b0;
+    bit     results_free       = 1'b0;
+    int     result_limit       = -1;
+    int     results_taken      = 0;
+    int     pending_beat       = 0;
 
     // Phases of gaps and back-pressure
     always @(posedge clk) begin : phase_control
@@ -456,9 +468,13 @@ module lane_extremes_tb;
         end
     end
 
-    // Never waits on the activation port (interface 7, rule 1)
+    // Never waits on the activation port (interface 7, rule 1). A limit of
+    // -1 lets the sink take any number of beats.
     always @(posedge clk) begin : result_sink
-        res_tready <= started && !sink_stopped && stimulus::chance(result_percent);
+        results_taken += int'(started && res_tvalid === 1'b1 && res_tready === 1'b1);
+        res_tready <= started && !sink_stopped
+                      && (result_limit < 0 || results_taken < result_limit)
+                      && (results_free || stimulus::chance(result_percent));
     end
 
     // Port monitor
@@ -505,6 +521,8 @@ module lane_extremes_tb;
         bit weight_transfer;
         bit activation_transfer;
         bit result_transfer;
+        bit in_reset;
+        bit quiet;
 
         cycle++;
         if (cycle > CYCLE_LIMIT) begin
@@ -515,16 +533,40 @@ module lane_extremes_tb;
         activation_transfer = started && act_tvalid === 1'b1 && act_tready === 1'b1;
         result_transfer     = started && res_tvalid === 1'b1 && res_tready === 1'b1;
 
+        // Reset edges
+        for (int k = 4; k > 0; k--) begin
+            reset_samples[k] = reset_samples[k-1];
+        end
+        reset_samples[0] = rst_n;
+
+        // Values seen now were set at the previous edge, so edges 1 to R+3
+        // of a reset see the quiet ports of interface 8
+        in_reset = !reset_samples[1];
+        quiet    = in_reset || !reset_samples[2] || !reset_samples[3] || !reset_samples[4];
+
         // Port rules
         if (started) begin
             if ($isunknown({wgt_tready, act_tready, res_tvalid})) begin
                 fail("handshake output unknown");
             end
-            if (result_held && (res_tvalid !== 1'b1 || res_tdata !== held_result_data || res_tlast !== held_result_last)) begin
+            if (quiet && res_tvalid !== 1'b0) begin
+                fail("res_tvalid 1 between edge 1 and edge R+3 of a reset, expected 0 until at least edge R+3 (interface 8)");
+            end
+            if (quiet && (wgt_tready !== 1'b0 || act_tready !== 1'b0)) begin
+                fail($sformatf("wgt_tready %b act_tready %b between edge 1 and edge R+3 of a reset, expected 0 (interface 8)",
+                               wgt_tready, act_tready));
+            end
+            if (quiet && (weight_transfer || activation_transfer || result_transfer)) begin
+                fail($sformatf("transfer between edge 1 and edge R+3 of a reset: weight %0b activation %0b result %0b (interface 8)",
+                               weight_transfer, activation_transfer, result_transfer));
+            end
+
+            // A reset sampled at the previous edge may withdraw a held beat
+            if (result_held && reset_samples[1] && (res_tvalid !== 1'b1 || res_tdata !== held_result_data || res_tlast !== held_result_last)) begin
                 fail("result beat changed or withdrawn while valid and not ready");
             end
             if (res_tvalid === 1'b0 && res_tlast !== 1'b0) begin
-                fail("res_tlast 1 while res_tvalid is 0");
+                fail($sformatf("res_tlast %b while res_tvalid is 0, expected 0 (interface 8)", res_tlast));
             end
         end
         result_held      = started && res_tvalid === 1'b1 && res_tready !== 1'b1;
@@ -562,6 +604,11 @@ module lane_extremes_tb;
         if (weight_transfer) begin
             weights_transferred++;
             model.weight_beat(wgt_tdata, wgt_tuser);
+        end
+
+        // Reset clears the model at edges 1 to R
+        if (started && in_reset) begin
+            model.reset(cycle, RESET_WINDOW);
         end
 
         // Progress watchdog
@@ -648,8 +695,67 @@ module lane_extremes_tb;
         end
     endtask
 
+    // Beat of the final row block held at the port into a reset (interface 8)
+    task automatic reset_under_final_block();
+        longint first_cycle;
+        longint held_from;
+        int     wait_before;
+        int     configurations_before;
+
+        // Beats before it taken, then res_tready held at 0
+        first_cycle = cycle;
+        do begin
+            @(negedge clk);
+            if (cycle - first_cycle > PENDING_LIMIT) begin
+                fail($sformatf("reset_last: beat %0d of the final row block not held at the port within %0d cycles, %0d of %0d beats taken",
+                               pending_beat, PENDING_LIMIT, results_taken, stimulus::result_beats));
+                return;
+            end
+        end while (!(results_taken == result_limit && res_tvalid === 1'b1 && res_tready === 1'b0));
+
+        if (res_tlast !== (pending_beat == BEATS_PER_BLOCK - 1)) begin
+            fail($sformatf("reset_last: res_tlast %b on beat %0d of the final row block", res_tlast, pending_beat));
+            return;
+        end
+        if (!model.idle() || model.expected.size() != BEATS_PER_BLOCK - pending_beat) begin
+            fail($sformatf("reset_last: %0d beats left in the model at the reset, expected %0d",
+                           model.expected.size(), BEATS_PER_BLOCK - pending_beat));
+            return;
+        end
+
+        held_from   = cycle + 1;
+        wait_before = $urandom_range(3);
+        repeat (wait_before) @(negedge clk);
+        $display("NOTE reset_last: beat %0d of the final row block held at the port from cycle %0d, edge 0 at cycle %0d",
+                 pending_beat, held_from, cycle + 1);
+
+        // Held and later beats lost to the reset
+        results_dropped = stimulus::result_beats - results_checked;
+        lasts_dropped   = stimulus::gemvs - last_flags_seen;
+
+        // Sink free and next GEMV offered from edge 1
+        weights_open          = 1'b0;
+        results_free          = 1'b1;
+        result_limit          = -1;
+        configurations_before = configurations_transferred;
+        stimulus::push_mixed();
+
+        // Minimum reset
+        rst_n = 1'b0;
+        repeat (RESET_CYCLES) @(negedge clk);
+        rst_n = 1'b1;
+
+        // First flagged beat only after the configuration (interface 8)
+        while (configurations_transferred == configurations_before) begin
+            @(posedge clk);
+        end
+        wait_cycles(CONFIG_MARGIN);
+        weights_open = 1'b1;
+    endtask
+
     initial begin
         int cases;
+        int gemvs_before;
 
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("test=%s", test_name));
@@ -667,6 +773,19 @@ module lane_extremes_tb;
             sink_stopped = 1'b1;
             $display("NOTE held: one GEMV of K = 128 and %0d row blocks, %0d weight beats, res_tready 0 until the stall",
                      HELD_BLOCKS, stimulus::weight_queue.size());
+        end else if (test_name == "reset_last") begin
+            gemvs_before = 1 + $urandom_range(1);
+            for (int number = 0; number < gemvs_before; number++) begin
+                stimulus::push_mixed();
+            end
+
+            // The held beat follows the seed, not a draw, so that a seed holds
+            // the same beat in every simulator. Below beat 3 the drain moves on
+            // to the last beat behind the reset, where res_tlast must stay 0.
+            pending_beat = int'(unsigned'(seed + 1) % BEATS_PER_BLOCK);
+            result_limit = stimulus::result_beats - BEATS_PER_BLOCK + pending_beat;
+            $display("NOTE reset_last: %0d GEMVs, %0d result beats, beat %0d of the final row block held into a reset, then one GEMV",
+                     stimulus::gemvs, stimulus::result_beats, pending_beat);
         end else if (test_name == "") begin
             cases = read_cases();
             for (int number = 0; number < cases; number++) begin
@@ -709,9 +828,14 @@ module lane_extremes_tb;
             sink_stopped = 1'b0;
         end
 
+        // Reset under the final row block
+        if (test_name == "reset_last") begin
+            reset_under_final_block();
+        end
+
         // Run to the end
         while (stimulus::weight_queue.size() > 0 || stimulus::activation_queue.size() > 0
-               || wgt_tvalid || act_tvalid || results_checked < stimulus::result_beats) begin
+               || wgt_tvalid || act_tvalid || results_checked + results_dropped < stimulus::result_beats) begin
             @(posedge clk);
         end
         wait_cycles(DRAIN_CYCLES);
@@ -720,11 +844,16 @@ module lane_extremes_tb;
                  seed, cycle, weights_transferred, configurations_transferred, results_checked);
         $display("SUMMARY cycles held by the block: weight %0d, activation %0d; by the sink: result %0d",
                  weight_waits, activation_waits, result_waits);
+        if (results_dropped > 0) begin
+            $display("SUMMARY result beats dropped by the reset %0d", results_dropped);
+        end
         if (model.result_pending() || !model.idle()) begin
             fail("the model still holds work at the end");
-        end else if (results_checked != stimulus::result_beats || last_flags_seen != stimulus::gemvs) begin
+        end else if (results_checked + results_dropped != stimulus::result_beats
+                     || last_flags_seen + lasts_dropped != stimulus::gemvs) begin
             fail($sformatf("%0d result beats and %0d last flags, expected %0d and %0d",
-                           results_checked, last_flags_seen, stimulus::result_beats, stimulus::gemvs));
+                           results_checked, last_flags_seen,
+                           stimulus::result_beats - results_dropped, stimulus::gemvs - lasts_dropped));
         end else if (!failed) begin
             $display("BENCH PASS");
         end
