@@ -634,3 +634,39 @@ largest input hold is that of ``scan_en`` at SS and of an ``act_tdata`` bit
 at FF. A top that takes release 3.0 in place of release 1.3 takes its own
 models, as for any release. The block's hold at FF is +4.9 ps at its own
 sign-off.
+
+14. Releases 1.4, 2.2 and 3.1
+=============================
+
+Releases 1.4, 2.2 and 3.1 replace releases 1.1 to 1.3, 2.0 and 2.1, and
+3.0 without a change in the chip. Their abstracts are byte-equal to release
+1.1's, and the sign-off's frozen check holds their cells, places, clock
+tree, ports and pins to those of releases 1.3, 2.1 and 3.0. Their ports
+behave as interface specification, section 8 gives: from the first edge at
+which ``rst_n`` is sampled low, ``wgt_tready``, ``act_tready`` and
+``res_tvalid`` are 0, so the memory fabric, the vector unit and the result
+sink see no transfer while the block is in reset, and a beat that they
+offer from edge 1 waits until edge R+4. The views are built by
+``make release-1.4-views`` and the like, and kept as ``maunder_gemv_1_4*``,
+``maunder_gemv_1250_2_2*`` and ``maunder_gemv_256x128_3_1*``.
+
+``rst_n`` now also reaches the register of ``wgt_tready`` at the west edge,
+and the new gates stand on the data paths of the four registers. The port
+budgets are unchanged and met, but the timing models' arcs of ``rst_n`` and
+``wgt_tvalid`` grow, as the view check of each build and the models give in
+the following table (first index point of the ``rst_n`` setup arc).
+
+=================================== ========= ========= ========= ========= ========= =========
+Arc at SS (ps)                      1.3       1.4       2.1       2.2       3.0       3.1
+=================================== ========= ========= ========= ========= ========= =========
+``rst_n`` setup                     -97.3     -14.5     -27.7     +59.3     -99.0     +7.2
+Largest input setup                 152.8     199.8     86.6      86.6      187.9     252.4
+Longest clock to output             542.3     542.4     460.4     460.4     534.4     534.4
+=================================== ========= ========= ========= ========= ========= =========
+
+The largest input setup is that of ``wgt_tvalid`` in the 941 ps releases,
+whose path to ``wgt_tready``'s register now passes the new gates, and of a
+``wgt_tdata`` bit in the grade. A top that takes one of these releases takes
+its own models, as for any release. With the ``rst_n`` setup of 59.3 ps in
+release 2.2, the port's delay of 420 ps and the uncertainty of 28 ps leave
+292.7 ps of the 800 ps period.

@@ -122,6 +122,12 @@ View                        Kept         SHA-256
 5. Known limitations
 ====================
 
+* The handshake outputs fall one edge after ``rst_n`` is first sampled
+  low, so a weight beat, a data beat and a result beat can transfer at
+  edge 1 of a reset, and at power-up a result beat of undefined data
+  (interface specification, section 8). The locked testbench's runs
+  ``+test=reset_mid`` and ``+test=reset_min`` fail on this release and
+  stand in ``tb/pending``. Release 1.4 mends it (section 13).
 * The SRAM has a typical timing view and no layout in the kit. Figures on
   SRAM paths, the SRAMs' power and the static drop are estimates, and DRC
   and LVS take the macro as a black box.
@@ -300,6 +306,12 @@ and what the chip supplies.
 7.4 Known limitations
 ---------------------
 
+* The handshake outputs fall one edge after ``rst_n`` is first sampled
+  low, so a weight beat, a data beat and a result beat can transfer at
+  edge 1 of a reset, and at power-up a result beat of undefined data
+  (interface specification, section 8). The locked testbench's runs
+  ``+test=reset_mid`` and ``+test=reset_min`` fail on this release and
+  stand in ``tb/pending``. Release 1.4 mends it (section 13).
 * The SRAM has a typical timing view and no layout in the kit. Figures on
   SRAM paths, the SRAMs' power and the static drop are estimates, and DRC
   and LVS take the macro as a black box.
@@ -438,6 +450,12 @@ carry a margin for interpolation between their points, and each output's
 8.4 Known limitations
 ---------------------
 
+* The handshake outputs fall one edge after ``rst_n`` is first sampled
+  low, so a weight beat, a data beat and a result beat can transfer at
+  edge 1 of a reset, and at power-up a result beat of undefined data
+  (interface specification, section 8). The locked testbench's runs
+  ``+test=reset_mid`` and ``+test=reset_min`` fail on this release and
+  stand in ``tb/pending``. Release 2.2 mends it (section 13).
 * Both slacks are thin, +3.0 ps setup and +3.9 ps hold. The lanes' edges 7
   and 8 and ``scan_en`` to the copied clock gates' test enables lie within
   3 to 8 ps of the period.
@@ -563,6 +581,12 @@ The abstract has the same checksum as release 1.1's and release 2.0's.
 9.4 Known limitations
 ---------------------
 
+* The handshake outputs fall one edge after ``rst_n`` is first sampled
+  low, so a weight beat, a data beat and a result beat can transfer at
+  edge 1 of a reset, and at power-up a result beat of undefined data
+  (interface specification, section 8). The locked testbench's runs
+  ``+test=reset_mid`` and ``+test=reset_min`` fail on this release and
+  stand in ``tb/pending``. Release 2.2 mends it (section 13).
 * Setup slack is thin, +2.3 ps, at ``scan_en`` to a copied clock gate's
   test enable.
 * The stalled share of the power rose to 12.3%, within the 18% bar, and the
@@ -695,6 +719,12 @@ The abstract has the same checksum as release 1.1's, 2.0's and 2.1's.
 10.4 Known limitations
 ----------------------
 
+* The handshake outputs fall one edge after ``rst_n`` is first sampled
+  low, so a weight beat, a data beat and a result beat can transfer at
+  edge 1 of a reset, and at power-up a result beat of undefined data
+  (interface specification, section 8). The locked testbench's runs
+  ``+test=reset_mid`` and ``+test=reset_min`` fail on this release and
+  stand in ``tb/pending``. Release 1.4 mends it (section 13).
 * One mutant survives the locked testbench, the stall prediction's
   row-end term stuck at 1 while the pipeline runs, as in release 2.1. The
   project's extra bench catches it in its held run (run r19). A release run
@@ -816,6 +846,12 @@ The abstract has the same checksum as release 1.1's, 1.2's, 2.0's and 2.1's.
 11.4 Known limitations
 ----------------------
 
+* The handshake outputs fall one edge after ``rst_n`` is first sampled
+  low, so a weight beat, a data beat and a result beat can transfer at
+  edge 1 of a reset, and at power-up a result beat of undefined data
+  (interface specification, section 8). The locked testbench's runs
+  ``+test=reset_mid`` and ``+test=reset_min`` fail on this release and
+  stand in ``tb/pending``. Release 1.4 mends it (section 13).
 * Hold at FF is +4.7 ps at sign-off against release 1.2's +7.0 ps, since
   hold repair now pads only the ends that miss its 5 ps margin. The routed
   layout read +3.9 ps on the flow's extraction before the recovery stage's
@@ -938,6 +974,12 @@ and 2.1's.
 12.4 Known limitations
 ----------------------
 
+* The handshake outputs fall one edge after ``rst_n`` is first sampled
+  low, so a weight beat, a data beat and a result beat can transfer at
+  edge 1 of a reset, and at power-up a result beat of undefined data
+  (interface specification, section 8). The locked testbench's runs
+  ``+test=reset_mid`` and ``+test=reset_min`` fail on this release and
+  stand in ``tb/pending``. Release 3.1 mends it (section 13).
 * Standard-cell power is 18.989 mW against the goal of 18.95 mW, 0.28 mW
   above release 1.3. With one row of SRAMs the read-data register and the
   broadcast copies stand between SRAMs, and the buses to the lanes' operand
@@ -971,3 +1013,142 @@ build's own draw they reached 184 of the 208 windows (run r25, section 4).
 The 24 windows not reached are 20 over the SRAMs, in columns 2, 4 and 8
 between lines 4 and 11, and 10,6, 9,13, 6,14 and 8,14. No other release has
 equal shapes there, so those windows have not been checked.
+
+13. Releases 1.4, 2.2 and 3.1
+=============================
+
+13.1 Release
+------------
+
+Releases 1.4, 2.2 and 3.1 hold the handshake outputs at 0 from the first
+edge at which ``rst_n`` is sampled low, as interface specification, section
+8 gives. Each replaces the release that it changes without a change in the
+chip: release 1.4 replaces releases 1.1 to 1.3 at 941 ps, release 2.2
+releases 2.0 and 2.1 at 1,250 MHz, and release 3.1 release 3.0 among the
+derivatives on 256x128 SRAMs. Their abstracts are byte-equal to release
+1.1's, and their ports behave otherwise as those of releases 1.3, 2.1 and
+3.0.
+
+Each is an ECO of the released routed layout, built of spare gates (design
+specification, section 17), in its own build folder: ``make release-1.4``,
+``release-2.2`` and ``release-3.1`` copy the released sources with the
+patches in ``eco/release_1_4/``, ``eco/release_2_2/`` and
+``eco/release_3_1/``, check the kept change list against its query, and run
+the ECO stage, filler and stream-out on a copy of the released layout. The
+released RTL and scripts are unchanged, so every earlier release still
+builds with its checksums. ``make release-1.4-checksums`` and the like hold
+a rebuild to the checksums of section 13.3.
+
+Release 1.4's and 2.2's development builds gave SIGNOFF PASS, and release
+3.1's SIGNOFF OPEN with release 3.0's miss of the standard-cell power goal
+(run r26).
+
+13.2 Figures
+------------
+
+The main figures of the three releases are given in the following table
+(run r26). Releases 1.4 and 2.2 keep every cell and place of releases 1.3
+and 2.1, and their figures differ from those releases' only in the last
+digit.
+
+==================================== ================== ================== ==================
+Figure                               Release 1.4        Release 2.2        Release 3.1
+==================================== ================== ================== ==================
+Period                               941 ps             800 ps             941 ps
+Standard-cell power, full load       18.71 mW           26.58 mW           18.99 mW (goal
+                                                                           18.95 mW, missed)
+SRAM power, full load, estimate      46.88 mW           55.12 mW           43.44 mW
+Cell area                            3,747.5 um2        4,785.2 um2        3,739.3 um2
+Setup slack, func at SS              +31.3 ps           +2.6 ps            +16.5 ps
+Hold slack, func at FF               +4.7 ps            +7.7 ps            +4.9 ps
+Setup slack, shift at SS             +6,489 ps          +6,645 ps          +6,451 ps
+Port skew at SS                      10.0 ps            10.3 ps            14.0 ps
+Cells in the final layout            20,635             30,010             20,572
+Cells added, resized by the ECO      none               none               13, 1
+Nets routed again                    18                 17                 44
+Static IR drop, estimate             1.17% (8.2 mV)     1.73% (12.1 mV)    1.10% (7.7 mV)
+Throughput (nonzeros a cycle)        63.53              63.50              63.53
+Mutants caught, all and control      30/30, 19/20       30/30, 20/20       30/30, 19/20
+==================================== ================== ================== ==================
+
+The one control mutant that survived in releases 1.4 and 3.1, the last flag
+of the result drain loaded without its reset gating, is caught by the extra
+bench's run ``+test=reset_last``, which was added after run r26.
+
+13.3 Views
+----------
+
+The views of the three releases and their SHA-256 are given in the
+following tables. The files kept in ``views/`` under the names
+``maunder_gemv_1_4*``, ``maunder_gemv_1250_2_2*`` and
+``maunder_gemv_256x128_3_1*`` equal these, and each release's sign-off holds
+them equal to a rebuild. The top cell of every view is ``maunder_gemv``.
+The checksum files also hold the resynthesized netlist of each release's
+RTL, the reference of its equivalence check.
+
+The views of release 1.4 are given in the following table.
+
+=================================== ================== ====================================================================
+View                                Kept               SHA-256
+=================================== ================== ====================================================================
+``maunder_gemv.gds``                build only         ``68f77bc954a81243651dac8029950b50de74305ca7d634bca81bf727c6007bfd``
+``maunder_gemv.lef``                as ``_1_4``        ``6432bdeb5ff1ac2b9e2bf155d78b55daba4c90a422593b407cad708da05b6624``
+``maunder_gemv_SS.lib``             as ``_1_4``        ``a7a1cd1fa559536c04967fa9ce1f24b7a15ab8a966092c4892446be5a17be674``
+``maunder_gemv_FF.lib``             as ``_1_4``        ``08459f52e864f0b79bd1b4f57b1d5405b9b6dac3f9975c17a709f72f0293ab1a``
+``maunder_gemv.v``                  build only         ``801b517b720e16ba650fa336ba4670b01676d9b67a073b93cd02f12e650bb38a``
+``maunder_gemv.spef``               build only         ``0bd1e233cf08261c12b57b7039877a60a037b47f012f96e6629f661df3916db6``
+``maunder_gemv_func.sdc``           as ``_1_4``        ``638ed1cd2f4c0d675bd1cf9654142ae5f7259951dae737d8da0b1af3bbf61132``
+``maunder_gemv_shift.sdc``          as ``_1_4``        ``8cbab3a9fa236b353f238a8d8d8e3c9fafd0af6177efc4f643aee3ddea791dd1``
+=================================== ================== ====================================================================
+
+The views of release 2.2 are given in the following table.
+
+=================================== ================== ====================================================================
+View                                Kept               SHA-256
+=================================== ================== ====================================================================
+``maunder_gemv.gds``                build only         ``6407e27ffb408cb7f6c4e8e0165e1021d2aae6f65fc7b79c19b96830171d0bd0``
+``maunder_gemv.lef``                as ``_1250_2_2``   ``6432bdeb5ff1ac2b9e2bf155d78b55daba4c90a422593b407cad708da05b6624``
+``maunder_gemv_SS.lib``             as ``_1250_2_2``   ``33a20f12e120e691043ac6d1b1b560708d68654a4832480c2c1e7f827ba4be98``
+``maunder_gemv_FF.lib``             as ``_1250_2_2``   ``569a60fc1b80e506c8a6087cacc0c26beba78ffc629d0127199aead318a04756``
+``maunder_gemv.v``                  build only         ``69d9b5fd701b7c9ac1ecc9578457751cfae0e1344245b45ada993572bc650641``
+``maunder_gemv.spef``               build only         ``14cf55e3abc8794ae2eec6b3fd5d133e26e473f9f04fd2d90b43db63a6ac161d``
+``maunder_gemv_func.sdc``           as ``_1250_2_2``   ``7a16c6360fc134279f86fe29cd12781a0c8a274c20e0d84b9277290b6f0667f6``
+``maunder_gemv_shift.sdc``          as ``_1250_2_2``   ``06c8426a424cf4b898a6e801b65a79f84033c3a7b9ea1fc2ead198dcbfd1f44a``
+=================================== ================== ====================================================================
+
+The views of release 3.1 are given in the following table.
+
+=================================== ==================== ====================================================================
+View                                Kept                 SHA-256
+=================================== ==================== ====================================================================
+``maunder_gemv.gds``                build only           ``ebf9bc27c4524c6c4cf637b20223d9de8e897ff7011818179bdd884629ab61c2``
+``maunder_gemv.lef``                as ``_256x128_3_1``  ``6432bdeb5ff1ac2b9e2bf155d78b55daba4c90a422593b407cad708da05b6624``
+``maunder_gemv_SS.lib``             as ``_256x128_3_1``  ``cf84bcfaabef5446b19c0a643acab69f37211047508221e9e22f2b362f2ce93f``
+``maunder_gemv_FF.lib``             as ``_256x128_3_1``  ``ddfcd07561418080ceaadbc00eca1fd74078497addd4815247fadbce4bdd336e``
+``maunder_gemv.v``                  build only           ``dbbdb36e03440cd5a092b20b6d45f530d4f18516bbe189681262d0f050fa3000``
+``maunder_gemv.spef``               build only           ``f24e2fcc1c48bf84dabf79394bf772dc1ee15602c9996c2090aafd107434bf55``
+``maunder_gemv_func.sdc``           as ``_256x128_3_1``  ``732a5643fb2dabbbff514c8905477e60ca3e248bedaf26a4f76ea0d44d97d02c``
+``maunder_gemv_shift.sdc``          as ``_256x128_3_1``  ``fbc15872528833679673a4a7d21a4f2847df4857f4735ee82b7b09de2a780f95``
+=================================== ==================== ====================================================================
+
+The constraints of releases 1.4 and 3.1 equal those of releases 1.3 and
+3.0, since the ports and their budgets are unchanged.
+
+13.4 Known limitations
+----------------------
+
+* Release 3.1 misses the goal on standard-cell power, 18.993 mW against
+  18.95 mW, as release 3.0 does. The miss stands in ``tb/pending``, so
+  its sign-off is OPEN and it is not signed off.
+* Release 3.1 is not a metal-only change: its ECO stage added 13 hold
+  buffers and swapped one full adder to LVT (design specification, section
+  17.3). Its cells and places are otherwise release 3.0's.
+* The checks' four-state run of the synthesized netlist in each copy takes
+  the released netlist, which the copy keeps. A second run takes the
+  resynthesized one.
+* The sign-off's comparison of the final netlist with the RTL notes 717
+  (release 1.4) and 724 (release 3.1) compare points of the lanes'
+  arithmetic registers as resting on random cycles, as in releases 1.3 and
+  3.0.
+* The SRAM figures are estimates, on the kit's typical view.
+* The chip's integration owner has not accepted the views.

@@ -1746,3 +1746,94 @@ in all. Its standard cells take 18.99 mW against the goal of 18.95 mW, and
 the miss stands in ``tb/pending`` with its cause (section 16.4). Its stalled
 and bubble windows take 6.3% of the full-load figure, its SLVT share is
 5.2%, and its abstract equals release 1.1's.
+
+17. Reset hold of the handshake outputs (releases 1.4, 2.2 and 3.1)
+====================================================================
+
+17.1 Release
+------------
+
+Releases 1.4, 2.2 and 3.1 take ``rst_n`` into the hold term of the
+registers of ``wgt_tready``, ``act_tready``, ``res_tvalid`` and
+``res_tlast`` (section 7.2). Each is an ECO of the routed layout of release
+1.3, 2.1 or 3.0, whose netlist, placement, clock tree and floorplan it keeps.
+The levels are ``maunder_gemv-1.4``, ``maunder_gemv_1250-2.2`` and
+``maunder_gemv_256x128-3.1``. Their RTL is the released RTL with the input
+``rst_n`` added to the weight unpacker, the activation buffer and the result
+drain, and with the term in the four assignments. Their ports behave as
+interface specification, section 8 gives, and otherwise as those of the
+release that they change.
+
+17.2 Timing budget
+------------------
+
+``rst_n`` arrives 420 ps after the clock at the east edge. The register of
+``wgt_tready`` stands beside the weight port at the west edge, so the new
+path crosses the die. It has the budgets given in the following table, less
+the setup time of the register.
+
+=================== ========== ============= =========== ==================
+Grade               Period     rst_n delay   Uncertainty Left for the path
+=================== ========== ============= =========== ==================
+941 ps              941 ps     420 ps        28 ps       493 ps
+1,250 MHz           800 ps     420 ps        28 ps       352 ps
+=================== ========== ============= =========== ==================
+
+The other three registers stand in the east half, beside the activation
+and result ports. The new term adds a NAND2 and an inverter in front of each
+register, so it also lengthens the register's own data path. In the
+1,250 MHz grade the path from ``rst_n`` binds, and in the 941 ps releases the
+old data path of ``wgt_tready`` does (section 17.3).
+
+17.3 Change
+-----------
+
+The change is built from the spare clusters of the layout (section 9),
+chosen by query on the routed database
+(``eco/handshake_reset_spares.tcl``). Each output port is traced back
+through its buffers and inverters to its register. The register's old data
+net then drives a spare NAND2 whose other input is ``rst_n``, and the
+NAND2 drives a spare inverter, whose output becomes the register's data. The
+gates come from the free cluster nearest to the register, so that the old
+driver, which was sized for the wire to the register, still drives most of
+it. One spare buffer in the cluster nearest to ``rst_n``'s input buffer
+drives the four NAND2 inputs, so that the input buffer gains one load and
+its path to the first reset register keeps its timing. In release 2.1 that
+input buffer is a delay cell, which could not drive the wire across the die
+(setup read -257.8 ps in the first trial, run r26).
+
+The flow's ECO stage applies the change list on the released routed and
+repaired layout, routes the touched nets again on M2 to M6, and repairs
+timing only where the change breaks it. The slacks read by the ECO stage on
+the flow's extraction are given in the following table (run r26).
+
+======================================= ============ ============ ============
+Figure                                  Release 1.4  Release 2.2  Release 3.1
+======================================= ============ ============ ============
+Setup at SS, released layout            +24.9 ps     +3.3 ps      +19.2 ps
+Setup at SS, after the change           +24.9 ps     +3.3 ps      -4.6 ps
+Setup at SS, after repair               no repair    no repair    +15.3 ps
+Hold at FF, at the end                  +5.1 ps      +10.5 ps     +5.1 ps
+rst_n to ``wgt_tready``'s register      +223.2 ps    +50.9 ps     +215.2 ps
+Old data path into ``wgt_tready``       +101.0 to    +225.6 to    +83.9 to
+                                        +54.2 ps     +187.3 ps    +15.3 ps
+Spare gates used                        9            9            9
+Cells added and resized by the repair   none         none         13 and 1
+Nets routed again                       18           17           46
+======================================= ============ ============ ============
+
+In release 3.1 the register of ``wgt_tready`` stands 74 um from the
+buffer that drives its data, and the path loses 69 ps to the two gates and
+their wire. The repair swaps one full adder on that path to LVT. Hold at FF
+read +4.5 ps after the change, below the hold repair's 5 ps margin, and the
+hold pass that follows every setup pass adds 13 hold buffers in the
+activation buffer's corner.
+
+17.4 Status
+-----------
+
+The sign-off figures of the three releases are given in the release notes,
+section 13. Releases 1.4 and 2.2 keep the released cells, places and base
+layers, which their frozen tables hold. Release 3.1 keeps the released cells
+and places and adds the repair's cells, and it keeps release 3.0's miss of
+the standard-cell power goal (section 16.4).

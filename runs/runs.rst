@@ -13,7 +13,8 @@ without fill and taps, spares included, and the spare cells are also counted
 apart. Rows r16 and r17 give release 2.1's layout, row r15 release 2.0's,
 row r18 a trial of release 2.1's clock tree that is not released (its DRC
 was not run), rows r19 and r20 release 1.2's, rows r21 to r23 release 1.3's,
-and rows r24 and r25 release 3.0's, the derivative on 256x128 SRAMs.
+rows r24 and r25 release 3.0's, the derivative on 256x128 SRAMs, and the
+rows of run r26 the ECOs of releases 1.4, 2.2 and 3.1, one row each.
 
 The overflow of rows r15 on is the total of the router's final congestion
 report, read by ``make overflow`` (the tools' layer, tools/README.rst, names
@@ -27,7 +28,9 @@ read 0. Every layer, M2 to M7, read 0 on release 2.0's database (r15), on
 release 2.1's (r16, r17), on the trial's, which its build folder still
 holds (r18), and on release 1.3's (r21 to r23, ``make release-1.3-overflow``), as
 on release 1.0's, whose global route release 1.1 keeps. Release 3.0's read
-4, all on M6 (r24, ``make release-3.0-overflow``). The
+4, all on M6 (r24, ``make release-3.0-overflow``). The ECOs of run r26
+keep the global route of the release that each changes, so their overflow
+is that release's. The
 reading reports overflow where there is some: with the layer adjustment at
 0.85 release 1.0's database read 130,950, and with signals on M2 to M4 alone
 23,230. The figure is that of the first global route, before the route
@@ -68,4 +71,7 @@ r22  clean build, six levels        sign-off, PASS  +31.3     0         +4.7    
 r23  six levels uninterrupted, DRC  sign-off, PASS  +31.3     0         +4.7       0         0    3,748       20,635  240
 r24  release 3.0, 256x128 SRAMs     sign-off, OPEN  +27.9     0         +4.9       4         0    3,739       20,559  240
 r25  clean build, seven levels      sign-off, OPEN  +27.9     0         +4.9       4         0    3,739       20,559  240
+r26  release 1.4, reset hold ECO    sign-off, PASS  +31.3     0         +4.7       0         0    3,748       20,635  240
+r26  release 2.2, reset hold ECO    sign-off, PASS  +2.6      0         +7.7       0         0    4,785       30,010  240
+r26  release 3.1, reset hold ECO    sign-off, FAIL  +16.5     0         +4.9       4         0    3,739       20,572  240
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========  ======  ======
