@@ -21,7 +21,9 @@ HR_LAYERS := M2-M6
 # The case of the res_tvalid register in tests/cases, a mutant that the
 # testbench catches and the proofs of surviving mutants must find, is written
 # again on the changed line for the 941 ps releases. The grade's RTL has no
-# such case.
+# such case. Release 3.1 proves it with the SRAMs as boxes only, because its
+# 256x128 model read as logic holds 32,768 bits, over the proofs' netlist
+# limit of 16,384.
 HR_TESTS := eco/handshake_reset_tests.patch
 
 # $(1) release (1.4), $(2) released one (1.3), $(3) its build folder,
@@ -141,4 +143,4 @@ endef
 
 $(eval $(call handshake_release,1.4,1.3,$(R13_BUILD),r13-source,release-1.3,tools/release_1_3_repair.tcl,$(DESIGN)-1.4,signoff/$(DESIGN)_release_1_4.toml,$(HR_TESTS),survivors-case))
 $(eval $(call handshake_release,2.2,2.1,$(R21_BUILD),r21-source,release-2.1,tools/grade_repair.tcl,$(DESIGN)_1250-2.2,signoff/$(DESIGN)_1250_release_2_2.toml,,))
-$(eval $(call handshake_release,3.1,3.0,$(R30_BUILD),r30-source,release-3.0,tools/release_1_3_repair.tcl,$(DESIGN)_256x128-3.1,signoff/$(DESIGN)_256x128_release_3_1.toml,$(HR_TESTS),survivors-case))
+$(eval $(call handshake_release,3.1,3.0,$(R30_BUILD),r30-source,release-3.0,tools/release_1_3_repair.tcl,$(DESIGN)_256x128-3.1,signoff/$(DESIGN)_256x128_release_3_1.toml,$(HR_TESTS),survivors-case SURVIVOR_CASES=visible_res_tvalid_box))
