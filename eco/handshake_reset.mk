@@ -116,7 +116,7 @@ release-$(1)-lef-compare: release-$(1)-views
 release-$(1)-picture: release-$(1)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$(HR_RESULTS_$(1))/6_final.def PICTURE_RESOLUTION=0.35 \
 	    PICTURE_FILE=$$(abspath doc/layout_$(subst .,_,$(1)).png) \
-	    openroad -no_init -no_splash -threads 1 -exit flow/picture.tcl > $$(HR_BUILD_$(1))/picture.log 2>&1 \
+	    openroad -no_init -no_splash -threads 1 -exit $$(HR_SOURCE_$(1))/flow/picture.tcl > $$(HR_BUILD_$(1))/picture.log 2>&1 \
 	    || { tail -20 $$(HR_BUILD_$(1))/picture.log; exit 1; }
 
 release-$(1)-checksums: release-$(1)-views
