@@ -999,8 +999,8 @@ and 2.1's.
   ``scan_en`` held at 0, notes 728 of its 17,286 compare points as resting
   on random cycles, bits of the lanes' arithmetic registers (run r24).
 * DRC covers 42 of the die's 208 windows in each run. Further draws reached
-  184 of the 208 windows, each with 0 markers, and 24 have not been checked
-  (section 12.5).
+  184 of the 208 windows, each with 0 markers, and the draws of release 3.1
+  six more on equal shapes, so 18 have not been checked (section 12.5).
 * The chip's integration owner has not accepted the views.
 
 12.5 DRC windows
@@ -1011,8 +1011,10 @@ on release 3.0's GDS (``9946751d...``), chosen from 110 screened seeds,
 passed with 0 markers that the sign-off judges, and with the development
 build's own draw they reached 184 of the 208 windows (run r25, section 4).
 The 24 windows not reached are 20 over the SRAMs, in columns 2, 4 and 8
-between lines 4 and 11, and 10,6, 9,13, 6,14 and 8,14. No other release has
-equal shapes there, so those windows have not been checked.
+between lines 4 and 11, and 10,6, 9,13, 6,14 and 8,14. The draws of release
+3.1, whose change leaves six of them alone, reached those six (2,5, 2,7,
+2,11, 10,6, 9,13 and 6,14) with 0 markers (run r27, section 4). The other
+18 (2,4, 4,4 to 4,11, 8,4 to 8,11 and 8,14) have not been checked.
 
 13. Releases 1.4, 2.2 and 3.1
 =============================
@@ -1040,8 +1042,13 @@ builds with its checksums. ``make release-1.4-checksums`` and the like hold
 a rebuild to the checksums of section 13.3.
 
 Release 1.4's and 2.2's development builds gave SIGNOFF PASS, and release
-3.1's SIGNOFF OPEN with release 3.0's miss of the standard-cell power goal
-(run r26).
+3.1's sign-off failed on release 3.0's miss of the standard-cell power goal
+and on a net count that its goal stated wrongly (run r26, commit
+``d60579f``). ``make signoff`` on a clean clone of commit ``d8a866b``, moved
+on to ``079987f`` before release 3.1's checks, built all ten levels in
+2 h 54 min: SIGNOFF PASS on releases 1.4 and 2.2, and SIGNOFF OPEN on
+release 3.1 with the power goal alone open, every project check passing and
+every release's checksums held (run r27). Release 3.1 is not signed off.
 
 13.2 Figures
 ------------
@@ -1068,12 +1075,14 @@ Cells added, resized by the ECO      none               none               13, 1
 Nets routed again                    18                 17                 44
 Static IR drop, estimate             1.17% (8.2 mV)     1.73% (12.1 mV)    1.10% (7.7 mV)
 Throughput (nonzeros a cycle)        63.53              63.50              63.53
-Mutants caught, all and control      30/30, 19/20       30/30, 20/20       30/30, 19/20
+Mutants caught, all and control      30/30, 20/20 (r27) 30/30, 20/20       30/30, 20/20 (r27)
 ==================================== ================== ================== ==================
 
-The one control mutant that survived in releases 1.4 and 3.1, the last flag
-of the result drain loaded without its reset gating, is caught by the extra
-bench's run ``+test=reset_last``, which was added after run r26.
+The one control mutant that survived in releases 1.4 and 3.1 in run r26,
+the last flag of the result drain loaded without its reset gating, is caught
+by the extra bench's run ``+test=reset_last``, which was added after it, so
+run r27 counts 20 of 20 control mutants on both with the extra bench (19 of
+20 by the locked testbench alone).
 
 13.3 Views
 ----------
@@ -1151,4 +1160,30 @@ The constraints of releases 1.4 and 3.1 equal those of releases 1.3 and
   arithmetic registers as resting on random cycles, as in releases 1.3 and
   3.0.
 * The SRAM figures are estimates, on the kit's typical view.
+* DRC has not checked windows 7,8 and 10,4 of release 1.4, 7,8 of release
+  2.2, and 18 windows of release 3.1 (section 13.5).
 * The chip's integration owner has not accepted the views.
+
+13.5 DRC windows
+----------------
+
+Each sign-off runs the deck on 42 of the die's 208 windows. A window that
+no change comes near holds the shapes of the release that the ECO changes,
+which that release's draws checked. The windows within 1 um of a change, by
+``scripts/gds_changed_windows.py``, and the further draws on them, each of
+which passed with 0 markers that the sign-off judges (run r27, section 4),
+are given in the following table.
+
+============ ================ ========= ================ ====================== =====================
+Release      Changed windows  Draws     Reached          Not reached            Windows checked
+============ ================ ========= ================ ====================== =====================
+1.4          38               10        36               7,8 and 10,4           206 of 208
+2.2          38               10        37               7,8                    207 of 208
+3.1          46               20        43               4,4, 8,4 and 10,4      190 of 208
+============ ================ ========= ================ ====================== =====================
+
+No screened seed draws the windows not reached, which lie over the SRAMs or
+beside them. Release 3.1's draws also reached six windows that release
+3.0's draws never reached and that the change leaves alone (2,5, 2,7, 2,11,
+10,6, 9,13 and 6,14), so release 3.0 has now been checked in 190 of its
+windows as well (section 12.5).

@@ -14,7 +14,8 @@ apart. Rows r16 and r17 give release 2.1's layout, row r15 release 2.0's,
 row r18 a trial of release 2.1's clock tree that is not released (its DRC
 was not run), rows r19 and r20 release 1.2's, rows r21 to r23 release 1.3's,
 rows r24 and r25 release 3.0's, the derivative on 256x128 SRAMs, and the
-rows of run r26 the ECOs of releases 1.4, 2.2 and 3.1, one row each.
+rows of runs r26 and r27 the ECOs of releases 1.4, 2.2 and 3.1, one row
+each.
 
 The overflow of rows r15 on is the total of the router's final congestion
 report, read by ``make overflow`` (the tools' layer, tools/README.rst, names
@@ -74,4 +75,7 @@ r25  clean build, seven levels      sign-off, OPEN  +27.9     0         +4.9    
 r26  release 1.4, reset hold ECO    sign-off, PASS  +31.3     0         +4.7       0         0    3,748       20,635  240
 r26  release 2.2, reset hold ECO    sign-off, PASS  +2.6      0         +7.7       0         0    4,785       30,010  240
 r26  release 3.1, reset hold ECO    sign-off, FAIL  +16.5     0         +4.9       4         0    3,739       20,572  240
+r27  clean build, ten levels, 1.4   sign-off, PASS  +31.3     0         +4.7       0         0    3,748       20,635  240
+r27  clean build, ten levels, 2.2   sign-off, PASS  +2.6      0         +7.7       0         0    4,785       30,010  240
+r27  clean build, ten levels, 3.1   sign-off, OPEN  +16.5     0         +4.9       4         0    3,739       20,572  240
 ===  =============================  ==============  ========  ========  =========  ========  ===  ==========  ======  ======
